@@ -1,0 +1,449 @@
+RINCA-UFD slice specification
+=============================
+
+RINCA-UFD is one slice of a sliding-window union-find decoder for a distance-17
+rotated surface code. The slice decodes the syndromes of one stabilizer type of
+one logical qubit. Every round brings 144 check bits. The slice keeps a window
+of 34 rounds, grows clusters around the detection events in the window, peels
+the spanning forest of each cluster into data-qubit flips, and commits the
+oldest 17 rounds of the window as one 289-bit flip mask per slide. The
+controller of the quantum computer places 32 slices, one for each stabilizer
+type of 16 logical qubits.
+
+The slice is one flat block, ``rinca_ufd``, built in ASAP7 for a 900 MHz core
+clock. It also carries the control plane's 265-bit sequencer instruction bus
+from its west edge to its east edge without using it.
+
+The ports, registers and handshakes are given in the interface description
+(*RINCA-UFD interface*). This document gives the decoding function, the
+microarchitecture that implements it, the floorplan and clocking, and the
+budgets.
+
+Decoding graph
+--------------
+
+Code layout
+~~~~~~~~~~~
+
+The 289 data qubits sit on a 17 x 17 grid. Data qubit ``(r, c)``, with row
+``r`` and column ``c`` from 0 to 16, has index ``q = 17 r + c``. Stabilizers
+sit on the plaquette corners ``(i, j)`` with ``i`` and ``j`` from 0 to 17. A
+plaquette ``(i, j)`` touches the data qubits ``(i-1, j-1)``, ``(i-1, j)``,
+``(i, j-1)`` and ``(i, j)`` that lie on the grid.
+
+The decoded stabilizer type is the set of plaquettes with ``1 <= i <= 16`` and
+``i + j`` even. These are 128 weight-4 checks in the bulk, and 16 weight-2 checks
+on the west (``j = 0``) and east (``j = 17``) edges. Check ``k``, from 0 to 143,
+lies at
+
+* row ``i = k div 9 + 1``,
+* column ``j = 2 (k mod 9) + (i mod 2)``,
+
+so that every row holds nine checks, ordered west to east. Bit ``k`` of
+``syn_data`` is the measurement of check ``k``.
+
+Edges and neighbours
+~~~~~~~~~~~~~~~~~~~~
+
+Each data qubit is one space edge in every round. Its edge joins the two checks
+of the decoded type that touch it, or one check and the boundary. Data qubits
+in rows 0 and 16 touch one check only, so every round has 255 edges between two
+checks and 34 boundary edges (17 on the north side, 17 on the south side).
+
+A check has up to four space neighbours, named by the data qubit that lies
+between them:
+
+========= ============== ========================== ============================
+direction data qubit      neighbour check            boundary edge when
+========= ============== ========================== ============================
+NW (0)    ``(i-1, j-1)``  ``(i-1, j-1)``             ``i = 1``
+NE (1)    ``(i-1, j)``    ``(i-1, j+1)``             ``i = 1``
+SW (2)    ``(i, j-1)``    ``(i+1, j-1)``             ``i = 16``
+SE (3)    ``(i, j)``      ``(i+1, j+1)``             ``i = 16``
+========= ============== ========================== ============================
+
+A direction whose data qubit is off the grid does not exist. Checks with
+``j = 0`` have no NW and SW edge, and checks with ``j = 17`` have no NE and SE
+edge. The neighbour's index is ``9 (i' - 1) + (j' - (i' mod 2)) / 2``.
+
+In time, a vertex has a PAST (4) and a FUTURE (5) edge to the same check in the
+previous and the next round of the window. The oldest round of the window has
+no PAST edge and the newest has no FUTURE edge. Boundary edges lead to the
+boundary, which is not a vertex. Direction code 6 names a boundary edge in the
+forest store, and 7 marks a tree root.
+
+Every search of neighbours in the slice takes the directions in the order NW,
+NE, SW, SE, PAST, FUTURE.
+
+Window, slots and indices
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds 34 rounds. Age 0 is the oldest uncommitted round, age 33 the
+newest. Each accepted round is given the next round slot of a modulo-34
+counter, so that a slide moves no data. The round slot never comes from
+``syn_round``, because 256 is not a multiple of 34.
+
+========================= ==================================================
+item                      index
+========================= ==================================================
+vertex                    ``v = 144 s + k`` for slot ``s`` and check ``k`` (0 to 4,895)
+space edge                ``289 s + q`` (0 to 9,825)
+time edge                 ``9,826 + 144 s + k``, between slot ``s`` and slot ``(s + 1) mod 34``
+age of slot ``s``         ``(s - base) mod 34``, where ``base`` is the slot of age 0
+========================= ==================================================
+
+The time edge of slot ``s`` exists only while ``s`` is not the newest slot.
+
+Detection events
+~~~~~~~~~~~~~~~~
+
+The detection event of check ``k`` in round ``t`` is the XOR of its measurement
+in round ``t`` and in round ``t - 1``. The round before the first round after a
+reset or a flush counts as all zeros. The ring buffer stores detection events,
+not raw measurements, so that the peeler can flip a carried event in place.
+A vertex whose detection event is set is a defect.
+
+Decoding function
+-----------------
+
+This section defines the flip mask as a function of the syndrome stream. The
+reference model computes exactly this function, and the RTL gives the same
+mask bit for bit, whatever the engine count, the enabled engines, the
+arbitration or the memory timing.
+
+Growth
+~~~~~~
+
+Every edge has a growth state of 0 (empty), 1 (half grown) or 2 (full). A
+cluster is a connected set of vertices joined by full edges. Its parity is the
+XOR of its defects, and it has boundary contact when one of its vertices has a
+full boundary edge. A cluster is active when its parity is odd and it has no
+boundary contact.
+
+All edges start empty. A growth round takes the active clusters as they stand
+at the start of the round, and adds to every edge that is not full one half for
+each of its end vertices that lies in an active cluster, up to full. An edge
+between two active clusters, or with both ends in one, therefore becomes full
+in one round from empty. Growth stops after the first round that starts with no
+active cluster. It also stops after 64 growth rounds, which sets the growth
+limit error. Every cluster reaches a boundary edge long before that.
+
+Peeling
+~~~~~~~
+
+The peel candidates are the defects in the order of age, then check index. A
+candidate that an earlier tree has reached is passed over. Any other candidate
+becomes the root of a tree that spans its cluster:
+
+1. The root is visited first. A breadth-first search then takes the visited
+   vertices in visit order and, for each, its directions in the neighbour
+   order. A full edge to an unvisited vertex visits that vertex, with this edge
+   as its tree edge to its parent.
+2. The first full boundary edge met in the same order (search order of the
+   vertices, then neighbour order) is the cluster's boundary edge, and its
+   vertex the cluster's boundary vertex.
+3. The visited vertices are then taken in reverse visit order, the root
+   excluded. A vertex that holds a defect flips its tree edge and toggles its
+   parent's defect.
+4. If the root still holds a defect, the cluster's boundary edge is flipped,
+   and so is every tree edge on the path from the boundary vertex up to the
+   root. A cluster with no boundary edge cannot be left with a defect at its
+   root unless growth stopped at the limit; the slice then flips nothing more
+   and counts a peel error.
+
+The result depends only on the set of full edges and the defects, because the
+roots, the search order and the neighbour order are fixed.
+
+Commit
+~~~~~~
+
+A slide commits the ``C`` oldest rounds of the window, where ``C`` is 17 for a
+normal slide and 34 for the last slide of a flush. A flipped edge acts as
+follows:
+
+================================================ =======================================
+flipped edge                                     effect
+================================================ =======================================
+space edge of data qubit ``q`` at age below C    bit ``q`` of the flip mask toggles
+time edge between age 16 and age 17 (C = 17)     detection event of its check at age 17 toggles
+any other edge                                   none
+================================================ =======================================
+
+The carried events are written into the ring buffer, so that the round at age
+17, which is age 0 of the next window, is decoded with them. The flip mask is
+the XOR over all committed rounds. The slide's round tag is the ``syn_round``
+of its newest committed round that came from the port.
+
+Flush
+~~~~~
+
+A flush, requested over APB once the syndrome source has stopped, commits every
+held round. While a flush is pending the slice accepts no round. Normal slides
+go on while 34 or more rounds are held. When fewer remain, the slice pads the
+window with quiet rounds (no detection events) up to 34 rounds and runs one
+last slide that commits the whole window (C = 34), with the space edges of the
+padded rounds also in the mask, so that nothing is carried. Its round tag is
+the last real round's. A flush with no round held ends at once, with no slide.
+After a flush the detection events start again from an all-zero previous round,
+and the round-sequence check restarts.
+
+Round sequence
+~~~~~~~~~~~~~~
+
+Each accepted round after the first (after a reset or a flush) must carry a
+``syn_round`` one above the previous one, modulo 256. A round that does not
+sets the sequence error and is still decoded as it came.
+
+Microarchitecture
+-----------------
+
+Units
+~~~~~
+
+=================== ============================================================ ======================================
+unit                function                                                      memories
+=================== ============================================================ ======================================
+``ufd_ingest``      syndrome handshake, sequence check, detection events, ring     ring buffer, 1 x ``fakeram7_64x256``
+                    buffer, window load, peel candidates, carried events, flush
+``ufd_engine``      check and grow passes, finds, unions (ENGINES copies)         none
+``ufd_frontier``    ping and pong frontier lists, sweep after an overflow          2 x ``fakeram_256x64``
+``ufd_edge_bank``   growth state of every edge, 32 edges a word (4 copies)         4 x ``fakeram7_128x64``
+``ufd_vertex_bank`` vertex records, three a word, and keep bitmaps (8 copies)      8 x ``fakeram_256x64``
+``ufd_xbar``        requesters to banks, round-robin at each bank, fixed latency   none
+``ufd_peeler``      peel dispatcher and four lanes, forest stores                  4 x ``fakeram_256x128``
+``ufd_output``      flip accumulator, output register and handshake                none
+``ufd_sequencer``   slide phases and growth barrier                                none
+``ufd_apb``         APB slave in the ``pclk`` domain                               none
+``ufd_regs``        register file in the ``clk`` domain                            none
+``ufd_feedthrough`` sequencer instruction bus, two register stations               none
+``ufd_graph``       neighbour, edge and age arithmetic (combinational)            none
+=================== ============================================================ ======================================
+
+The wrappers ``ufd_sram_64x256``, ``ufd_sram_256x64``, ``ufd_sram_128x64`` and
+``ufd_sram_256x128`` hold the kit macros (instance ``u_macro``).
+``ufd_clock_gate`` holds ``ICGx1_ASAP7_75t_L`` with its test enable on
+``scan_en``. ``ufd_sync`` is a two-flop synchronizer and ``ufd_reset_sync``
+makes a unit's synchronous reset from an asynchronous reset port.
+
+Slide sequence
+~~~~~~~~~~~~~~
+
+The sequencer runs one slide at a time through these phases:
+
+===== ========= =================================================================
+code  phase     action
+===== ========= =================================================================
+0     idle      waits for 34 held rounds (or a padded flush window), a free
+                output register and the enable bit
+1     load      banks cleared, window loaded, defects pushed to the ping list
+2     check     check pass of a growth round
+3     grow      grow pass of a growth round
+4     peel      peel dispatcher and lanes
+5     commit    flip mask to the output register, carried events to the ring buffer
+===== ========= =================================================================
+
+The engine-enable mask is taken from the register file when a slide starts
+and held for the slide. After the load, the sequencer alternates check and
+grow passes. A pass ends when the frontier has handed out its last entry, has
+written its last append, and every enabled engine is idle, which is the growth
+barrier. A check pass that keeps no entry, or the 64th grow pass, leads to the
+peel.
+
+Vertex banks
+~~~~~~~~~~~~
+
+Vertex ``v`` lives in bank ``v mod 8`` at bank index ``x = v div 8`` (0 to
+611), in word ``x div 3``, lane ``x mod 3``. A 64-bit word holds three 21-bit
+records at bits ``[21 l +: 21]`` for lane ``l``:
+
+====== ============= =====================================================
+bits   field         use
+====== ============= =====================================================
+12:0   parent        parent pointer, equal to ``v`` at a root
+16:13  rank          union rank at a root, saturating at 15; tree direction
+                     of a visited vertex during the peel
+17     parity        cluster parity at a root
+18     contact       boundary contact at a root
+19     defect        detection event, consumed by the peel
+20     mark          queued flag during growth, visited flag during the peel
+====== ============= =====================================================
+
+Words 0 to 203 hold records. Words 204 to 223 hold the keep bitmap used after
+a frontier overflow, two bits a vertex: bank index ``x`` sits in word ``204 +
+x div 32`` at bit ``2 (x mod 32)`` (queued) and the bit above it (keep).
+
+A clear writes every word in 224 cycles, all banks at once, with each record
+a root of rank 0 (``parent = v``) and every other field zero.
+
+Each operation acts atomically on one record (or one bitmap pair) and returns
+the record as it was before, with a flag in response bit 21:
+
+========== ==== ============================================================== =========
+operation  code change                                                          flag
+========== ==== ============================================================== =========
+READ       0    none                                                            0
+POP        1    mark cleared                                                    0
+COMPRESS   2    parent set to data[12:0], only if the vertex is not a root      0
+LINK       3    parent set to data[12:0], only if the vertex is a root of rank  1 if set
+                data[16:13]
+MERGE      4    at a root, parity ^= data[0], contact \|= data[1], rank +=      1 if root
+                data[2]
+MARK       5    mark set                                                        0
+SETDEF     6    defect, parity and mark set                                     0
+TOGGLE     7    defect toggled                                                  0
+VISIT      8    if the mark is clear, mark set and rank set to data[2:0]        1 if set
+BMSET      9    queued bit set, keep bit set to data[0]                         0
+BMTAKE     10   queued and keep bits cleared (response bit 0 is the old keep)   old queued
+========== ==== ============================================================== =========
+
+A LINK carries the parity and contact that its own swap returns to the new
+root, through a MERGE. It never carries values read earlier, because another
+engine's merge can land on the child root between the read and the swap. A
+MERGE that finds no root returns the parent, and the engine follows it to the
+current root and merges there.
+
+Edge banks
+~~~~~~~~~~
+
+Edge ``e`` lives in edge bank ``e mod 4`` at bank index ``y = e div 4``, in
+word ``y div 32``, 2-bit lane ``y mod 32``. GROW (code 12) adds one half to an
+edge that is not full and returns the old state in response bits 1:0. EREAD
+(code 13) returns the state. A clear writes all 128 words to zero.
+
+Crossbar and find hop
+~~~~~~~~~~~~~~~~~~~~~
+
+The requesters are the ENGINES engines (0 to ENGINES-1), the ingest, the peel
+dispatcher and the four peel lanes. The targets are the eight vertex banks
+(0 to 7) and the four edge banks (8 to 11). A request names an operation, an
+address (vertex or edge index) and 18 data bits. The crossbar takes the
+target from the operation and the address (``v mod 8`` or ``8 + e mod 4``).
+
+A requester holds its request in its address register until the crossbar
+grants it. Each bank grants at most one request a cycle, round-robin over the
+requesters, and only while it is ready. A hop runs through six registers,
+equalized so that every bank answers at the same latency and each requester
+receives its responses in the order of its requests:
+
+==== ================================== ===================================================
+edge register                           before it
+==== ================================== ===================================================
+0    requester address register         request issued
+1    request station at the bank        wire from the requester, round-robin grant
+2    SRAM address latch                 read address or pending write select
+3    bank read register                 SRAM clock-to-output, lane select, forwarding, modify
+4    response station at the requester  wire back, return select by requester
+5    requester result register          root compare, path-compression decision
+==== ================================== ===================================================
+
+An uncontended hop is therefore 5 cycles. Every operation except READ and
+EREAD writes its word back one cycle after the read register, from a
+one-entry write buffer. Because the SRAM has one port, a bank is not ready in
+a cycle in which its read stage holds a writing operation, so that the write
+never meets a read. An operation that read the SRAM before a write to the
+same word landed takes the write buffer's word (forwarding). A bank thus
+serves a read every cycle and a writing operation every second cycle.
+
+Engines
+~~~~~~~
+
+Each engine holds eight contexts, each working on one frontier entry, so that
+up to eight independent finds are in flight. The engine issues at most one
+request a cycle, picking ready contexts round-robin, and keeps the order of
+its outstanding requests to match responses to contexts. A find follows
+parents by READ until a root, and then compresses the first four vertices of
+its path that do not point at the root yet.
+
+Check pass, for each entry (vertex ``v``):
+
+* from a list: POP ``v`` (clears its queued mark), find its root, keep the
+  entry if the root has odd parity and no contact, and append ``(v, keep)`` to
+  the pong list;
+* in a sweep: POP ``v``, stop if its mark was clear, otherwise find and decide
+  as above and write the decision with BMSET.
+
+Grow pass, for each entry (``v`` and its keep bit, from the pong list, or in a
+sweep from BMTAKE, stopping when the vertex was not queued):
+
+* not kept: push ``v`` again;
+* kept: GROW each existing edge of ``v`` in neighbour order. Where the old
+  state was 1, the edge is now full. For a full boundary edge, MERGE contact
+  into the root of ``v``. For a full edge to ``w``, push ``w`` and unite ``v``
+  and ``w``. Push ``v`` again if one of its edges was grown from 0.
+
+A push is a MARK of the vertex, followed by an append to the ping list when
+the mark was clear, so that a list never holds a vertex twice. A union finds
+both roots, links the root with the lower (rank, index) pair under the other
+(LINK), restarts from the finds when the LINK fails, and otherwise merges the
+returned parity and contact into the new root with a rank increment when the
+ranks were equal. Keep decisions are all made in the check pass, before any
+union of the round, so that the full edges after each round do not depend on
+the engine interleaving or on ENGINES.
+
+Every cluster vertex that still has an edge that is not full is in the list at
+the start of every check pass, so the active clusters are exactly those of
+the decoding function.
+
+Frontier
+~~~~~~~~
+
+The ping list (list 0) and the pong list (list 1) each hold 1,024 entries, four
+14-bit entries a word (``{keep, vertex}`` at bits ``[14 n +: 14]``). The load
+and the grow passes append to the ping list, the check pass reads the ping
+list and appends to the pong list, and the grow pass reads the pong list. The
+frontier hands out one entry a cycle to one engine that has a free context,
+round-robin, and takes one append a cycle, round-robin.
+
+An append to a full ping list is dropped and sets the overflow flag, while the
+vertex keeps its mark. The next check pass then sweeps every vertex
+(0 to 4,895) in place of the list, and the grow pass after it sweeps the keep
+bitmaps, so nothing is lost. A pong list cannot overflow, because it receives
+one entry for each ping entry.
+
+Peeler
+~~~~~~
+
+The dispatcher takes the candidates from the ingest in order. It READs a
+candidate and passes it over if its mark is set. Otherwise it finds the
+candidate's root, and passes it over if a busy lane is working on the cluster
+of that root. Otherwise it waits for a free lane and starts it on the
+candidate. A lane first VISITs its root; if that fails, another lane has
+finished the cluster since the dispatcher's READ, and the lane stops.
+
+A lane searches its cluster breadth first, with an EREAD of each existing edge
+and a VISIT of the far vertex of each full edge, and records each visited
+vertex with the direction of its tree edge (from the vertex to its parent) in
+its forest store, eight 16-bit records (``{direction, vertex}``) to a
+128-bit word, 2,048 a lane. VISIT also writes the direction into the record's
+rank field for the path walk of step 4. A lane keeps several accesses in
+flight, and since its responses come back in order, its records come out in
+the order of the search.
+
+It then reads the records back in reverse and READs each vertex. A vertex with
+its defect set flips its tree edge and TOGGLEs its parent. A lane issues no
+READ of a vertex while a TOGGLE to it may still be decided by an access in
+flight (hazard check). The root's residue goes to the boundary along the path
+from the boundary vertex, which the lane walks by READs of the tree
+directions.
+
+A cluster larger than 2,048 vertices is peeled alone: the lane that fills its
+store waits until the other lanes are idle and the dispatcher has stopped, and
+then extends its records into the stores of the idle lanes.
+
+Flips of space edges at an age below C go to the flip accumulator, and flips of
+time edges across the commit line go to the ingest's carry register, each over
+one port a lane.
+
+Ingest
+~~~~~~
+
+The ingest accepts a round when fewer than 64 rounds are held and no flush is
+pending, computes its detection events, checks its round index and writes
+``{pad, syn_round, events}`` (bit 152, bits 151:144, bits 143:0) into the next
+word of the ring buffer (a modulo-64 pointer) with the next round slot.
+
+For a load it clears the banks, then reads the 34 window rounds and, for each
+detection event, sends SETDEF to the vertex and appends it to the ping list.
+For the peel it reads the window again and streams the defects as candidates
+in age and check order. At the commit it writes the carried events into the
+round at age 17, and releases the committed rounds.
