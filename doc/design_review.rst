@@ -95,7 +95,7 @@ Second review
      - covered by
    * - SR-1
      - critical
-     - Frontier entries of an even cluster were dropped, so a cluster that later turned odd grew from one side only. Seven data errors on one row then gave a logical error.
+     - Frontier entries of an even cluster were dropped, so a cluster that later turned odd grew from one side only. Seven data errors on a line of checks between the two boundaries then gave a logical error.
      - An entry that is not kept is pushed again, and a kept entry is pushed again while it has an edge that is not full.
      - Vectors ``grow_sides`` in bench ``test=directed``. The model confirms that the correction has no logical error.
    * - SR-2

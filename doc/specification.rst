@@ -356,16 +356,18 @@ its path that do not point at the root yet.
 
 Check pass, for each entry (vertex ``v``):
 
-* from a list: POP ``v`` (clears its queued mark), find its root, keep the
-  entry if the root has odd parity and no contact, and append ``(v, keep)`` to
-  the pong list;
+* from a list: POP ``v`` (clears its queued mark), find its root, drop the
+  entry if the root has boundary contact, since that cluster never grows
+  again, and otherwise append ``(v, keep)`` to the pong list, with the entry
+  kept when the root has odd parity;
 * in a sweep: POP ``v``, stop if its mark was clear, otherwise find and decide
-  as above and write the decision with BMSET.
+  as above and write the decision with BMSET (nothing for a dropped entry).
 
 Grow pass, for each entry (``v`` and its keep bit, from the pong list, or in a
 sweep from BMTAKE, stopping when the vertex was not queued):
 
-* not kept: push ``v`` again;
+* not kept (an even cluster without contact): push ``v`` again, because a
+  later union can make its cluster odd;
 * kept: GROW each existing edge of ``v`` in neighbour order. Where the old
   state was 1, the edge is now full. For a full boundary edge, MERGE contact
   into the root of ``v``. For a full edge to ``w``, push ``w`` and unite ``v``
@@ -447,3 +449,90 @@ detection event, sends SETDEF to the vertex and appends it to the ping list.
 For the peel it reads the window again and streams the defects as candidates
 in age and check order. At the commit it writes the carried events into the
 round at age 17, and releases the committed rounds.
+
+Output
+~~~~~~
+
+The flip accumulator is cleared when a slide starts and takes up to four flips
+a cycle, one from each peel lane. At the commit it is copied into the output
+register with the slide's round tag, and ``cor_valid`` rises. The next slide
+starts only after the receiver has taken the mask.
+
+Feedthrough
+~~~~~~~~~~~
+
+The sequencer instruction bus passes through two register stations, one
+against the west edge and one against the east edge, on the free-running
+``clk``, so it takes two cycles against a bound of three. The tag and data
+flops of each station are clock-gated by the valid bit that enters the
+station. The two valid flops are not gated, because a gated valid flop would
+hold its value and repeat an instruction. The stations are outside the
+decoder's reset.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ============================================================
+clock    period   domain
+======== ======== ============================================================
+clk      1.111 ns decoder, feedthrough and register file
+pclk     10 ns    APB slave
+======== ======== ============================================================
+
+The two clocks are asynchronous. They meet in three places, each through
+``ufd_sync``:
+
+* the register access, a level request from ``ufd_apb`` and a level
+  acknowledge back from ``ufd_regs``, with address, direction, write data,
+  read data and error held stable while the level crosses (a qualified
+  crossing);
+* the core's reset state, synchronized into ``pclk`` so that the APB side can
+  end accesses with an error while the core is in reset;
+* the interrupt level, synchronized into ``pclk``.
+
+Every functional flop has a synchronous reset from ``ufd_reset_sync`` of its
+own domain, because the ASAP7 scan flops have no asynchronous reset. In
+``test_mode`` the synchronizers are bypassed, so the reset ports act directly.
+
+=========== ============================================================
+mode        setting
+=========== ============================================================
+func        ``scan_en`` and ``test_mode`` low, clocks at their periods
+shift       ``scan_en`` and ``test_mode`` high, ``clk`` and ``pclk`` at 10 ns
+=========== ============================================================
+
+Every flop is a scan flop. The netlist has 15 chains in the ``clk`` domain and
+one in the ``pclk`` domain, stitched by placement, from ``scan_in[n]`` to
+``scan_out[n]``. The clock gates sit on each engine, the feedthrough tag and
+data, the peeler and the flip accumulator, with their test enable on
+``scan_en``, so that every flop shifts.
+
+Budgets
+-------
+
+Find hop
+~~~~~~~~
+
+Each stage of the hop has one ``clk`` period at the slow corner, less the
+setup uncertainty, the on-chip variation and the register overhead:
+
+========================================= ========
+item                                      ps
+========================================= ========
+period                                    1,111
+setup uncertainty                         -33
+on-chip variation, 5% of a path           -55
+register clock-to-output and setup        -60
+left for logic and wire                   963
+========================================= ========
+
+The SRAM stage starts with the macro's clock-to-output (218 ps typical, with
+10% derate on a typical-only view) and has the lane select, the forwarding mux
+and the modify logic behind it. A 100 um wire on M5 to M7 with repeaters costs
+50 to 80 ps at the slow corner, so the wire to the farthest bank fits in the
+request and response stages. The arbiter and the return select set those
+stages, not the distance.
+
+The feedthrough's two stations are the only registers of the bus. The wire
+between them crosses the die's full width, about 310 um, which with repeaters
+takes about 250 ps at the slow corner, well inside one period.
