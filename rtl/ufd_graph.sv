@@ -16,38 +16,62 @@ module ufd_graph
   output logic [2:0]  reverse
 );
 
-  // slot and check from the vertex index
-  logic [5:0]  slot;
-  logic [12:0] slot_base;
+  // slot and check by table
+  // vertex = 144 slot + check and 144 = 16 x 9, so vertex[12:4] = 9 slot + check[7:4]
+  logic [5:0] slot;
+  logic [3:0] sixteenths;
 
   always_comb begin
     slot = '0;
-    for (int s = 1; s < SLOTS; s++) begin
-      if (vertex >= 13'(s * CHECKS)) begin
-        slot = 6'(s);
+    sixteenths = '0;
+    for (int upper = 0; upper < VERTICES / 16; upper++) begin
+      if (vertex[12:4] == 9'(upper)) begin
+        slot = 6'(upper / 9);
+        sixteenths = 4'(upper % 9);
       end
     end
   end
 
-  assign slot_base = 13'(slot) * 13'd144;
-  assign check = 8'(vertex - slot_base);
+  assign check = {sixteenths, vertex[3:0]};
 
-  // check row and column
-  logic [3:0] row;
-  logic [3:0] column;
+  // check position by table
+  logic       west_edge;
+  logic       east_edge;
+  logic       north_row;
+  logic       south_row;
   logic       odd_row;
+  logic [8:0] qubit_north;
 
   always_comb begin
-    row = '0;
-    for (int r = 1; r < 16; r++) begin
-      if (check >= 8'(r * 9)) begin
-        row = 4'(r);
+    west_edge = 1'b0;
+    east_edge = 1'b0;
+    north_row = 1'b0;
+    south_row = 1'b0;
+    odd_row = 1'b0;
+    qubit_north = '0;
+    for (int k = 0; k < CHECKS; k++) begin
+      if (check == 8'(k)) begin
+        odd_row = ((k / 9) % 2) == 0;
+        west_edge = (k % 9 == 0) && ((k / 9) % 2 == 1);
+        east_edge = (k % 9 == 8) && ((k / 9) % 2 == 0);
+        north_row = (k / 9) == 0;
+        south_row = (k / 9) == 15;
+        qubit_north = 9'(17 * (k / 9) + 2 * (k % 9) + (((k / 9) % 2) == 0 ? 1 : 0));
       end
     end
   end
 
-  assign column = 4'(check - 8'(row) * 8'd9);
-  assign odd_row = ~row[0];
+  // slot bases by table
+  logic [13:0] space_base;
+
+  always_comb begin
+    space_base = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 6'(s)) begin
+        space_base = 14'(QUBITS * s);
+      end
+    end
+  end
 
   // age in the window
   logic [6:0] age_raw;
@@ -55,64 +79,62 @@ module ufd_graph
   assign age_raw = {1'b0, slot} - {1'b0, base_slot};
   assign age = age_raw[6] ? 6'(age_raw + 7'd34) : age_raw[5:0];
 
-  // space directions
-  logic west_edge;
-  logic east_edge;
-  logic north_row;
-  logic south_row;
-  logic [8:0] qubit_north;
+  // neighbours in time
+  logic [12:0] past_vertex;
+  logic [12:0] future_vertex;
 
-  assign west_edge = (column == 4'd0) && !odd_row;
-  assign east_edge = (column == 4'd8) && odd_row;
-  assign north_row = (row == 4'd0);
-  assign south_row = (row == 4'd15);
-  assign qubit_north = 9'(row) * 9'd17 + 9'({column, 1'b0}) + 9'(odd_row);
+  assign past_vertex = (slot == 6'd0) ? 13'(vertex + 13'(VERTICES - CHECKS)) : 13'(vertex - 13'(CHECKS));
+  assign future_vertex = (slot == 6'(SLOTS - 1)) ? 13'(check) : 13'(vertex + 13'(CHECKS));
 
-  logic signed [5:0] offset;
+  // direction select
+  logic [4:0] offset;
 
   always_comb begin
     exists = 1'b0;
     boundary = 1'b0;
     time_edge = 1'b0;
     offset = '0;
-    qubit = '0;
+    qubit = qubit_north;
     neighbour = vertex;
-    edge_index = '0;
+    edge_index = 14'(SPACE_EDGES) + 14'(vertex);
     edge_age = age;
 
     case (dir)
       DIR_NW: begin
         exists = !west_edge;
         boundary = north_row;
-        offset = -6'sd10 + 6'(odd_row);
+        offset = odd_row ? -5'sd9 : -5'sd10;
         qubit = qubit_north - 9'd1;
       end
       DIR_NE: begin
         exists = !east_edge;
         boundary = north_row;
-        offset = -6'sd9 + 6'(odd_row);
+        offset = odd_row ? -5'sd8 : -5'sd9;
         qubit = qubit_north;
       end
       DIR_SW: begin
         exists = !west_edge;
         boundary = south_row;
-        offset = 6'sd8 + 6'(odd_row);
+        offset = odd_row ? 5'sd9 : 5'sd8;
         qubit = qubit_north + 9'd16;
       end
       DIR_SE: begin
         exists = !east_edge;
         boundary = south_row;
-        offset = 6'sd9 + 6'(odd_row);
+        offset = odd_row ? 5'sd10 : 5'sd9;
         qubit = qubit_north + 9'd17;
       end
       DIR_PAST: begin
         exists = (age != 6'd0);
         time_edge = 1'b1;
+        neighbour = past_vertex;
+        edge_index = 14'(SPACE_EDGES) + 14'(past_vertex);
         edge_age = age - 6'd1;
       end
       DIR_FUTURE: begin
         exists = (age != 6'(SLOTS - 1));
         time_edge = 1'b1;
+        neighbour = future_vertex;
       end
       default: begin
         exists = 1'b0;
@@ -120,18 +142,8 @@ module ufd_graph
     endcase
 
     if (dir < DIR_PAST) begin
-      neighbour = 13'(vertex + 13'(signed'(offset)));
-      edge_index = 14'(slot) * 14'd289 + 14'(qubit);
-    end
-
-    if (dir == DIR_PAST) begin
-      neighbour = (slot == 6'd0) ? 13'(vertex + 13'd4752) : 13'(vertex - 13'd144);
-      edge_index = 14'd9826 + 14'(neighbour);
-    end
-
-    if (dir == DIR_FUTURE) begin
-      neighbour = (slot == 6'(SLOTS - 1)) ? 13'(check) : 13'(vertex + 13'd144);
-      edge_index = 14'd9826 + 14'(vertex);
+      neighbour = 13'(vertex + {{8{offset[4]}}, offset});
+      edge_index = space_base + 14'(qubit);
     end
   end
 

@@ -1,0 +1,725 @@
+module ufd_peel_lane
+  import ufd_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic [SLOT_BITS-1:0]   base_slot,
+  input  logic                   final_slide,
+
+  input  logic                   start,
+  input  logic [VERTEX_BITS-1:0] start_vertex,
+  input  logic [2:0]             segments,
+  output logic                   idle,
+  output logic                   waiting,
+
+  output logic                   req_valid,
+  output logic [OP_BITS-1:0]     req_op,
+  output logic [ADDR_BITS-1:0]   req_addr,
+  output logic [DATA_BITS-1:0]   req_data,
+  input  logic                   req_grant,
+  input  logic                   resp_valid,
+  input  logic [RESP_BITS-1:0]   resp_data,
+
+  output logic                   flip_valid,
+  output logic [QUBIT_BITS-1:0]  flip_qubit,
+  output logic                   carry_valid,
+  output logic [CHECK_BITS-1:0]  carry_check,
+
+  output logic                   append_valid,
+  output logic [12:0]            append_index,
+  output logic [15:0]            append_record,
+  output logic                   fetch_read,
+  output logic [12:0]            fetch_index,
+  input  logic [15:0]            fetch_record
+);
+
+  localparam int INDEX_BITS = 13;
+  localparam int VISIT_DEPTH = 8;
+  localparam int SLOTS_IN_FLIGHT = 8;
+  localparam int DELAY = HOP_CYCLES - 1;
+  localparam int PAYLOAD_BITS = 17;
+
+  localparam logic [1:0] PHASE_IDLE = 2'd0;
+  localparam logic [1:0] PHASE_SEARCH = 2'd1;
+  localparam logic [1:0] PHASE_REVERSE = 2'd2;
+  localparam logic [1:0] PHASE_RESIDUE = 2'd3;
+
+  localparam logic [1:0] STEP_READ = 2'd0;
+  localparam logic [1:0] STEP_WAIT = 2'd1;
+  localparam logic [1:0] STEP_FLIP = 2'd2;
+  localparam logic [1:0] STEP_NEXT = 2'd3;
+
+  localparam logic [1:0] KIND_EREAD = 2'd0;
+  localparam logic [1:0] KIND_VISIT = 2'd1;
+  localparam logic [1:0] KIND_READ = 2'd2;
+  localparam logic [1:0] KIND_TOGGLE = 2'd3;
+
+  localparam logic [1:0] EDGE_FULL = 2'd2;
+
+  logic [1:0]             phase;
+  logic [1:0]             step;
+  logic                   step_root;
+  logic [VERTEX_BITS-1:0] root;
+  logic                   searching;
+  logic                   reversing;
+  logic                   search_done;
+  logic                   reverse_done;
+
+  assign searching = phase == PHASE_SEARCH;
+  assign reversing = phase == PHASE_REVERSE;
+  assign idle = phase == PHASE_IDLE;
+
+  // graph stage
+  logic                   graph_valid;
+  logic [VERTEX_BITS-1:0] graph_vertex;
+  logic [2:0]             graph_dir;
+  logic [2:0]             graph_tree_dir;
+  logic                   edge_exists;
+  logic                   edge_boundary;
+  logic                   edge_time;
+  logic [VERTEX_BITS-1:0] edge_neighbour;
+  logic [EDGE_BITS-1:0]   edge_index;
+  logic [QUBIT_BITS-1:0]  edge_qubit;
+  logic [CHECK_BITS-1:0]  edge_check;
+  logic [SLOT_BITS-1:0]   vertex_age;
+  logic [SLOT_BITS-1:0]   edge_age;
+  logic [2:0]             edge_reverse;
+
+  ufd_graph u_graph (
+    .vertex     (graph_vertex),
+    .dir        (graph_dir),
+    .base_slot  (base_slot),
+    .exists     (edge_exists),
+    .boundary   (edge_boundary),
+    .time_edge  (edge_time),
+    .neighbour  (edge_neighbour),
+    .edge_index (edge_index),
+    .qubit      (edge_qubit),
+    .check      (edge_check),
+    .age        (vertex_age),
+    .edge_age   (edge_age),
+    .reverse    (edge_reverse)
+  );
+
+  // flip decision
+  logic                  below_commit;
+  logic                  flip_space;
+  logic                  flip_carry;
+  logic [QUBIT_BITS-1:0] flip_index;
+
+  assign below_commit = final_slide ? edge_age < 6'd34 : edge_age < 6'd17;
+  assign flip_space = !edge_time && below_commit;
+  assign flip_carry = edge_time && !final_slide && edge_age == 6'd16;
+  assign flip_index = flip_carry ? QUBIT_BITS'(edge_check) : edge_qubit;
+
+  // result register
+  logic                    result_valid;
+  logic [1:0]              result_kind;
+  logic [PAYLOAD_BITS-1:0] result_payload;
+  logic                    result_flag;
+  logic                    result_defect;
+  logic [2:0]              result_rank;
+  logic [1:0]              result_state;
+  logic [VERTEX_BITS-1:0]  result_vertex;
+  logic [2:0]              result_dir;
+  logic                    result_boundary;
+  logic [2:0]              result_slot;
+  logic [1:0]              result_flip;
+  logic [QUBIT_BITS-1:0]   result_index;
+  logic                    result_eread;
+  logic                    result_visit;
+  logic                    result_read;
+
+  assign result_vertex = result_payload[12:0];
+  assign result_dir = result_payload[15:13];
+  assign result_boundary = result_payload[16];
+  assign result_index = result_payload[8:0];
+  assign result_flip = result_payload[10:9];
+  assign result_slot = result_payload[13:11];
+  assign result_eread = result_valid && result_kind == KIND_EREAD;
+  assign result_visit = result_valid && result_kind == KIND_VISIT;
+  assign result_read = result_valid && result_kind == KIND_READ;
+
+  // boundary edge
+  logic                   boundary_found;
+  logic [VERTEX_BITS-1:0] boundary_vertex;
+  logic [2:0]             boundary_dir;
+  logic                   boundary_take;
+
+  // forest store
+  logic [INDEX_BITS-1:0] tail;
+  logic [INDEX_BITS-1:0] tail_last;
+  logic [INDEX_BITS-1:0] head;
+  logic [13:0]           reserved;
+  logic                  cache_valid;
+  logic [9:0]            cache_word;
+  logic                  fetch_more;
+  logic                  cached;
+  logic                  record_ready;
+  logic                  word_write;
+
+  assign append_valid = result_visit && result_flag;
+  assign append_index = tail;
+  assign append_record = {result_dir, result_vertex};
+
+  // the store writes an appended word in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst)
+      word_write <= 1'b0;
+    else
+      word_write <= append_valid;
+  end
+
+  assign fetch_more = searching ? head != tail : reversing && head != '0;
+  assign cached = cache_valid && cache_word == head[12:3];
+  assign record_ready = fetch_more && cached;
+  assign fetch_read = fetch_more && !cached && !append_valid && !word_write;
+  assign fetch_index = head;
+
+  // the read data of a word goes stale when a record is appended to it
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      cache_valid <= 1'b0;
+    else if (append_valid && cache_word == tail[12:3])
+      cache_valid <= 1'b0;
+    else if (fetch_read)
+      cache_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_read)
+      cache_word <= head[12:3];
+  end
+
+  // staged requests
+  logic [1:0]             staged_count;
+  logic                   staged_write;
+  logic                   staged_read;
+  logic                   staged_space;
+  logic                   staged_push;
+  logic                   staged_pop;
+  logic [ADDR_BITS-1:0]   staged_addr [2];
+  logic [VERTEX_BITS-1:0] staged_vertex [2];
+  logic [2:0]             staged_dir [2];
+  logic                   staged_boundary [2];
+  logic [1:0]             staged_flip [2];
+  logic [QUBIT_BITS-1:0]  staged_index [2];
+  logic [ADDR_BITS-1:0]   head_addr;
+  logic [VERTEX_BITS-1:0] head_vertex;
+
+  assign staged_space = staged_count != 2'd2;
+  assign head_addr = staged_addr[staged_read];
+  assign head_vertex = staged_vertex[staged_read];
+
+  // neighbour scan and reverse stream
+  logic [3:0] credit;
+  logic       credit_ok;
+  logic       graph_use;
+  logic       graph_step;
+  logic       graph_last;
+  logic       graph_load;
+
+  logic       edge_wanted;
+
+  // only the first full boundary edge counts, so later ones are not read
+  assign edge_wanted = edge_exists && graph_dir != graph_tree_dir && !(edge_boundary && boundary_found);
+  assign graph_use = graph_valid && (reversing || edge_wanted);
+  assign credit_ok = credit < 4'd8;
+  assign staged_push = graph_use && staged_space && credit_ok;
+  assign graph_step = graph_valid && (!graph_use || staged_push);
+  assign graph_last = reversing || graph_dir == DIR_FUTURE;
+  assign graph_load = record_ready && (!graph_valid || (graph_step && graph_last));
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      graph_valid <= 1'b0;
+    else if (graph_load)
+      graph_valid <= 1'b1;
+    else if (graph_step && graph_last)
+      graph_valid <= 1'b0;
+  end
+
+  // late selects only enable the counters, which step by one adder each
+  logic [INDEX_BITS-1:0] head_step;
+
+  assign head_step = head + (searching ? INDEX_BITS'(1) : '1);
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      head <= '0;
+    else if (graph_load)
+      head <= head_step;
+    else if (searching && search_done)
+      head <= tail_last;
+  end
+
+  // visit queue
+  logic [2:0]             visit_write;
+  logic [2:0]             visit_read;
+  logic [3:0]             visit_count;
+  logic                   visit_push;
+  logic                   visit_pop;
+  logic [VERTEX_BITS-1:0] visit_vertex [VISIT_DEPTH];
+  logic [2:0]             visit_dir [VISIT_DEPTH];
+
+  assign visit_push = result_eread && result_state == EDGE_FULL && !result_boundary;
+
+  for (genvar entry = 0; entry < VISIT_DEPTH; entry++) begin : g_visit
+    logic                   entry_clock;
+    logic [VERTEX_BITS-1:0] entry_vertex;
+    logic [2:0]             entry_dir;
+
+    ufd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (visit_push && visit_write == 3'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_vertex <= result_vertex;
+      entry_dir <= result_dir;
+    end
+
+    assign visit_vertex[entry] = entry_vertex;
+    assign visit_dir[entry] = entry_dir;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      visit_write <= '0;
+      visit_read <= '0;
+      visit_count <= '0;
+    end else begin
+      if (visit_push)
+        visit_write <= visit_write + 1'b1;
+      if (visit_pop)
+        visit_read <= visit_read + 1'b1;
+      if (visit_push != visit_pop)
+        visit_count <= visit_count + (visit_push ? 4'd1 : '1);
+    end
+  end
+
+  // visit queue credits
+  logic eread_issue;
+  logic eread_retired;
+
+  assign eread_issue = staged_push && searching;
+  assign eread_retired = result_eread && !visit_push;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      credit <= '0;
+    end else begin
+      case ({eread_issue, eread_retired, visit_pop})
+        3'b100: credit <= credit + 1'b1;
+        3'b010: credit <= credit - 1'b1;
+        3'b001: credit <= credit - 1'b1;
+        3'b111: credit <= credit - 1'b1;
+        3'b011: credit <= credit - 4'd2;
+        default: ;
+      endcase
+    end
+  end
+
+  // reads in flight and their parents
+  logic [SLOTS_IN_FLIGHT-1:0] slot_wait;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_toggle;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_busy;
+  logic [VERTEX_BITS-1:0]     slot_parent [SLOTS_IN_FLIGHT];
+  logic [2:0]                 free_slot;
+  logic                       free_any;
+  logic [2:0]                 toggle_slot;
+  logic                       toggle_any;
+  logic                       hazard;
+
+  assign slot_busy = slot_wait | slot_toggle;
+  assign free_any = !(&slot_busy);
+  assign toggle_any = |slot_toggle;
+
+  always_comb begin
+    free_slot = '0;
+    for (int slot = SLOTS_IN_FLIGHT - 1; slot >= 0; slot--) begin
+      if (!slot_busy[slot])
+        free_slot = 3'(slot);
+    end
+  end
+
+  always_comb begin
+    toggle_slot = '0;
+    for (int slot = SLOTS_IN_FLIGHT - 1; slot >= 0; slot--) begin
+      if (slot_toggle[slot])
+        toggle_slot = 3'(slot);
+    end
+  end
+
+  // no read of a vertex that an unresolved child may still toggle
+  always_comb begin
+    hazard = 1'b0;
+    for (int slot = 0; slot < SLOTS_IN_FLIGHT; slot++) begin
+      if (slot_busy[slot] && slot_parent[slot] == head_addr[VERTEX_BITS-1:0])
+        hazard = 1'b1;
+    end
+  end
+
+  // request selection
+  logic                    request_free;
+  logic                    capacity_ok;
+  logic                    issue_start;
+  logic                    issue_visit;
+  logic                    issue_eread;
+  logic                    issue_toggle;
+  logic                    issue_read;
+  logic                    issue_residue;
+  logic                    issue_any;
+  logic                    load;
+  logic [1:0]              tag_kind;
+  logic [PAYLOAD_BITS-1:0] tag_payload;
+  logic [VERTEX_BITS-1:0]  visit_head_vertex;
+  logic [2:0]              visit_head_dir;
+
+  assign visit_head_vertex = visit_vertex[visit_read];
+  assign visit_head_dir = visit_dir[visit_read];
+
+  assign request_free = !req_valid || req_grant;
+  assign capacity_ok = reserved[13:11] < segments;
+  assign issue_start = idle && start;
+  assign issue_visit = searching && visit_count != '0 && capacity_ok;
+  assign issue_eread = searching && !issue_visit && staged_count != '0;
+  assign issue_toggle = reversing && toggle_any;
+  assign issue_read = reversing && !toggle_any && staged_count != '0 && !hazard && free_any;
+  assign issue_residue = phase == PHASE_RESIDUE && step == STEP_READ;
+  assign issue_any = issue_start || issue_visit || issue_eread || issue_toggle || issue_read || issue_residue;
+  assign load = request_free && issue_any;
+
+  assign visit_pop = request_free && issue_visit;
+  assign staged_pop = request_free && (issue_eread || issue_read);
+
+  assign waiting = searching && visit_count != '0 && !capacity_ok;
+
+  // address register
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_valid <= 1'b0;
+    else if (request_free)
+      req_valid <= load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      if (issue_start) begin
+        req_op <= OP_VISIT;
+        req_addr <= ADDR_BITS'(start_vertex);
+        req_data <= DATA_BITS'(DIR_NONE);
+        tag_kind <= KIND_VISIT;
+        tag_payload <= {1'b0, DIR_NONE, start_vertex};
+      end else if (issue_visit) begin
+        req_op <= OP_VISIT;
+        req_addr <= ADDR_BITS'(visit_head_vertex);
+        req_data <= DATA_BITS'(visit_head_dir);
+        tag_kind <= KIND_VISIT;
+        tag_payload <= {1'b0, visit_head_dir, visit_head_vertex};
+      end else if (issue_eread) begin
+        req_op <= OP_EREAD;
+        req_addr <= head_addr;
+        req_data <= '0;
+        tag_kind <= KIND_EREAD;
+        tag_payload <= {staged_boundary[staged_read], staged_dir[staged_read], head_vertex};
+      end else if (issue_toggle) begin
+        req_op <= OP_TOGGLE;
+        req_addr <= ADDR_BITS'(slot_parent[toggle_slot]);
+        req_data <= '0;
+        tag_kind <= KIND_TOGGLE;
+        tag_payload <= '0;
+      end else if (issue_read) begin
+        req_op <= OP_READ;
+        req_addr <= head_addr;
+        req_data <= '0;
+        tag_kind <= KIND_READ;
+        tag_payload <= {3'd0, free_slot, staged_flip[staged_read], staged_index[staged_read]};
+      end else begin
+        req_op <= OP_READ;
+        req_addr <= ADDR_BITS'(graph_vertex);
+        req_data <= '0;
+        tag_kind <= KIND_READ;
+        tag_payload <= '0;
+      end
+    end
+  end
+
+  // hop delay line
+  logic [DELAY-1:0]        line_valid;
+  logic [1:0]              line_kind [DELAY];
+  logic [PAYLOAD_BITS-1:0] line_payload [DELAY];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      line_valid <= '0;
+    else
+      line_valid <= {line_valid[DELAY-2:0], req_valid && req_grant};
+  end
+
+  always_ff @(posedge clk) begin
+    line_kind[0] <= tag_kind;
+    line_payload[0] <= tag_payload;
+    for (int stage = 1; stage < DELAY; stage++) begin
+      line_kind[stage] <= line_kind[stage-1];
+      line_payload[stage] <= line_payload[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_valid <= 1'b0;
+    else
+      result_valid <= line_valid[DELAY-1];
+  end
+
+  assert property (@(posedge clk) disable iff (rst) resp_valid == line_valid[DELAY-1]);
+
+  always_ff @(posedge clk) begin
+    result_kind <= line_kind[DELAY-1];
+    result_payload <= line_payload[DELAY-1];
+    result_flag <= resp_data[RESP_FLAG];
+    result_defect <= resp_data[REC_DEFECT];
+    result_rank <= resp_data[REC_RANK_LSB +: 3];
+    result_state <= resp_data[1:0];
+  end
+
+  // accesses in flight
+  logic [3:0] pending;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pending <= '0;
+    else if (load != result_valid)
+      pending <= pending + (result_valid ? '1 : 4'd1);
+  end
+
+  // staged request queue
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      staged_write <= 1'b0;
+      staged_read <= 1'b0;
+      staged_count <= '0;
+    end else begin
+      if (staged_push)
+        staged_write <= !staged_write;
+      if (staged_pop)
+        staged_read <= !staged_read;
+      if (staged_push && !staged_pop)
+        staged_count <= staged_count + 1'b1;
+      else if (staged_pop && !staged_push)
+        staged_count <= staged_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staged_push) begin
+      staged_addr[staged_write] <= reversing ? ADDR_BITS'(graph_vertex) : edge_index;
+      staged_vertex[staged_write] <= edge_boundary ? graph_vertex : edge_neighbour;
+      staged_dir[staged_write] <= edge_boundary ? graph_dir : edge_reverse;
+      staged_boundary[staged_write] <= edge_boundary;
+      staged_flip[staged_write] <= {flip_carry, flip_space};
+      staged_index[staged_write] <= flip_index;
+    end
+  end
+
+  // graph inputs
+  always_ff @(posedge clk) begin
+    if (graph_load) begin
+      graph_vertex <= fetch_record[12:0];
+      graph_tree_dir <= fetch_record[15:13];
+      graph_dir <= searching ? DIR_NW : fetch_record[15:13];
+    end else if (graph_valid && graph_step && !graph_last) begin
+      graph_dir <= graph_dir + 1'b1;
+    end else if (phase == PHASE_REVERSE && reverse_done) begin
+      graph_vertex <= root;
+    end else if (phase == PHASE_RESIDUE && step == STEP_WAIT && result_read) begin
+      if (step_root) begin
+        graph_vertex <= boundary_vertex;
+        graph_dir <= boundary_dir;
+      end else begin
+        graph_dir <= result_rank;
+      end
+    end else if (phase == PHASE_RESIDUE && step == STEP_FLIP && !edge_boundary) begin
+      graph_vertex <= edge_neighbour;
+    end
+  end
+
+  // slots of reads in flight
+  for (genvar slot = 0; slot < SLOTS_IN_FLIGHT; slot++) begin : g_slot
+    logic                   slot_clock;
+    logic [VERTEX_BITS-1:0] parent;
+
+    ufd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue_read && free_slot == 3'(slot)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      parent <= head_vertex;
+    end
+
+    assign slot_parent[slot] = parent;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      slot_wait <= '0;
+      slot_toggle <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS_IN_FLIGHT; slot++) begin
+        if (request_free && issue_read && free_slot == 3'(slot))
+          slot_wait[slot] <= 1'b1;
+        else if (result_read && reversing && result_slot == 3'(slot))
+          slot_wait[slot] <= 1'b0;
+        if (result_read && reversing && result_slot == 3'(slot))
+          slot_toggle[slot] <= result_defect;
+        else if (request_free && issue_toggle && toggle_slot == 3'(slot))
+          slot_toggle[slot] <= 1'b0;
+      end
+    end
+  end
+
+  // record count and reservations
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      tail <= '0;
+    else if (append_valid)
+      tail <= tail + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      tail_last <= '1;
+    else if (append_valid)
+      tail_last <= tail;
+  end
+
+  logic visit_failed;
+
+  assign visit_failed = result_visit && !result_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reserved <= '0;
+    else if (issue_start)
+      reserved <= 14'd1;
+    else if (visit_pop != visit_failed)
+      reserved <= reserved + (visit_failed ? '1 : 14'd1);
+  end
+
+  // boundary vertex
+  assign boundary_take = result_eread && result_state == EDGE_FULL && result_boundary && !boundary_found;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      boundary_found <= 1'b0;
+    else if (boundary_take)
+      boundary_found <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary_take) begin
+      boundary_vertex <= result_vertex;
+      boundary_dir <= result_dir;
+    end
+  end
+
+  // phase ends
+  logic queues_empty;
+
+  assign queues_empty = !graph_valid && staged_count == '0 && visit_count == '0;
+  assign search_done = head == tail && queues_empty && pending == '0;
+  assign reverse_done = head == '0 && queues_empty && slot_busy == '0;
+
+  always_ff @(posedge clk) begin
+    if (issue_start)
+      root <= start_vertex;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_IDLE;
+      step <= STEP_READ;
+      step_root <= 1'b0;
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          if (start)
+            phase <= PHASE_SEARCH;
+        end
+        PHASE_SEARCH: begin
+          if (search_done && tail == '0)
+            phase <= PHASE_IDLE;
+          else if (search_done)
+            phase <= PHASE_REVERSE;
+        end
+        PHASE_REVERSE: begin
+          if (reverse_done) begin
+            phase <= PHASE_RESIDUE;
+            step <= STEP_READ;
+            step_root <= 1'b1;
+          end
+        end
+        default: begin
+          case (step)
+            STEP_READ: begin
+              if (request_free)
+                step <= STEP_WAIT;
+            end
+            STEP_WAIT: begin
+              if (result_read && step_root && !(result_defect && boundary_found))
+                phase <= PHASE_IDLE;
+              else if (result_read)
+                step <= STEP_FLIP;
+              if (result_read)
+                step_root <= 1'b0;
+            end
+            STEP_FLIP: begin
+              step <= STEP_NEXT;
+            end
+            default: begin
+              if (graph_vertex == root)
+                phase <= PHASE_IDLE;
+              else
+                step <= STEP_READ;
+            end
+          endcase
+        end
+      endcase
+    end
+  end
+
+  // flip and carry ports
+  logic reverse_flip;
+  logic residue_flip;
+
+  assign reverse_flip = result_read && reversing && result_defect;
+  assign residue_flip = phase == PHASE_RESIDUE && step == STEP_FLIP;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flip_valid <= 1'b0;
+      carry_valid <= 1'b0;
+    end else begin
+      flip_valid <= (reverse_flip && result_flip[0]) || (residue_flip && flip_space);
+      carry_valid <= (reverse_flip && result_flip[1]) || (residue_flip && flip_carry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reverse_flip) begin
+      flip_qubit <= result_index;
+      carry_check <= result_index[CHECK_BITS-1:0];
+    end else if (residue_flip) begin
+      flip_qubit <= flip_index;
+      carry_check <= flip_index[CHECK_BITS-1:0];
+    end
+  end
+
+endmodule
