@@ -246,8 +246,9 @@ The engine-enable mask is taken from the register file when a slide starts
 and held for the slide. After the load, the sequencer alternates check and
 grow passes. A pass ends when the frontier has handed out its last entry, has
 written its last append, and every enabled engine is idle, which is the growth
-barrier. A check pass that keeps no entry, or the 64th grow pass, leads to the
-peel.
+barrier. A check pass that keeps no entry leads to the peel, and so does the
+check pass after the 64th grow pass, whatever it keeps. That last check pass
+pops every queued entry, so no mark is left set for the peel.
 
 Vertex banks
 ~~~~~~~~~~~~
