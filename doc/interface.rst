@@ -97,8 +97,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Fields not listed read as zero
-and ignore writes. An access to an address not listed ends with
-``apb_pslverr``. Every register lives in the ``clk`` domain. An APB transfer
+and ignore writes, and so do writes to read-only registers. An access to an
+address not listed, or not a multiple of four, ends at once with
+``apb_pslverr`` and has no effect. Registers not given a reset value below
+reset to zero. Every register lives in the ``clk`` domain. An APB transfer
 takes at least six ``pclk`` cycles, because the request and the acknowledge
 each cross between the clocks through a two-flop synchronizer, with the
 address, direction and data held while they cross.

@@ -161,7 +161,11 @@ module ufd_edge_bank
 
   always_comb begin
     word_next = word;
-    word_next[2*read_lane +: 2] = state_next;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (read_lane == 5'(lane)) begin
+        word_next[2*lane +: 2] = state_next;
+      end
+    end
   end
 
   // read register and write buffer

@@ -98,7 +98,11 @@ module ufd_frontier
 
   always_comb begin
     pack_next = pack_data;
-    pack_next[ENTRY_BITS*append_count[1:0] +: ENTRY_BITS] = append_entry;
+    for (int slot = 0; slot < WORD_ENTRIES; slot++) begin
+      if (append_count[1:0] == 2'(slot)) begin
+        pack_next[ENTRY_BITS*slot +: ENTRY_BITS] = append_entry;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -280,7 +280,11 @@ module ufd_vertex_bank
   always_comb begin
     word_next = word;
     if (read_op == OP_BMSET || read_op == OP_BMTAKE) begin
-      word_next[2*read_pair +: 2] = pair_next;
+      for (int pair = 0; pair < 32; pair++) begin
+        if (read_pair == 5'(pair)) begin
+          word_next[2*pair +: 2] = pair_next;
+        end
+      end
     end else begin
       case (read_lane)
         2'd1:    word_next[RECORD_BITS +: RECORD_BITS] = record_next;
