@@ -354,6 +354,10 @@ request a cycle, picking ready contexts round-robin, and keeps the order of
 its outstanding requests to match responses to contexts. A find follows
 parents by READ until a root, and then compresses the first four vertices of
 its path that do not point at the root yet.
+In a grow pass, a find of the entry's own vertex starts at the root on which
+the entry's last union or merge ended, and a find that meets the root found
+for the other end stops there, because both ends are then in one cluster.
+Such a find leaves its path uncompressed.
 
 Check pass, for each entry (vertex ``v``):
 
@@ -363,6 +367,13 @@ Check pass, for each entry (vertex ``v``):
   kept when the root has odd parity;
 * in a sweep: POP ``v``, stop if its mark was clear, otherwise find and decide
   as above and write the decision with BMSET (nothing for a dropped entry).
+
+Each engine keeps the last eight roots that its finds reached in the current
+check pass, with their parity and contact. A find whose POP or READ returns
+one of them as parent takes the decision from this table without reading the
+root, and still compresses its path. No union runs in a check pass, so the
+table holds for the pass. It is emptied whenever the engine is not busy, which
+it is at every pass barrier.
 
 Grow pass, for each entry (``v`` and its keep bit, from the pong list, or in a
 sweep from BMTAKE, stopping when the vertex was not queued):
@@ -379,7 +390,8 @@ the mark was clear, so that a list never holds a vertex twice. A union finds
 both roots, links the root with the lower (rank, index) pair under the other
 (LINK), restarts from the finds when the LINK fails, and otherwise merges the
 returned parity and contact into the new root with a rank increment when the
-ranks were equal. Keep decisions are all made in the check pass, before any
+ranks were equal. When the returned parity is even, without contact, and the ranks
+differed, the merge would change nothing and is left out. Keep decisions are all made in the check pass, before any
 union of the round, so that the full edges after each round do not depend on
 the engine interleaving or on ENGINES.
 

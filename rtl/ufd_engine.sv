@@ -50,7 +50,10 @@ module ufd_engine
   logic [CONTEXTS-1:0]                  context_sweep;
   logic [CONTEXTS-1:0]                  context_boundary;
   logic [CONTEXTS-1:0]                  context_path_empty;
+  logic [CONTEXTS-1:0]                  context_path_clear;
   logic [CONTEXTS-1:0]                  context_contact;
+  logic [CONTEXTS-1:0]                  context_increment;
+  logic [CONTEXTS-1:0]                  context_cached;
   logic [CONTEXTS-1:0][VERTEX_BITS-1:0] context_other;
   logic [CONTEXTS-1:0][3:0]             context_other_rank;
   logic [CONTEXTS-1:0]                  graph_request;
@@ -348,7 +351,10 @@ module ufd_engine
   logic                    head_sweep;
   logic                    head_boundary;
   logic                    head_path_empty;
+  logic                    head_path_clear;
   logic                    head_contact;
+  logic                    head_increment;
+  logic                    head_cached;
   logic [VERTEX_BITS-1:0]  head_other;
   logic [3:0]              head_other_rank;
 
@@ -372,7 +378,10 @@ module ufd_engine
       head_sweep <= context_sweep[next_head_index];
       head_boundary <= context_boundary[next_head_index];
       head_path_empty <= context_path_empty[next_head_index];
+      head_path_clear <= context_path_clear[next_head_index];
       head_contact <= context_contact[next_head_index];
+      head_increment <= context_increment[next_head_index];
+      head_cached <= context_cached[next_head_index];
       head_other <= context_other[next_head_index];
       head_other_rank <= context_other_rank[next_head_index];
     end
@@ -411,6 +420,62 @@ module ufd_engine
   assign result_rank_equal = head_other_rank == resp_rank;
   assign result_other_below = (head_other_rank < resp_rank) || (result_rank_equal && (head_other < outstanding_vertex[0]));
 
+  // a find that meets the other root stops there, as both ends are in one cluster,
+  // and in the first find other still holds the root of the entry's last union
+  logic result_joined;
+  logic joined_first;
+  logic joined_second;
+
+  assign joined_first = (head_goal == GOAL_FIRST) && head_cached && (result_step || result_root);
+  assign joined_second = (head_goal == GOAL_SECOND) && result_step;
+  assign result_joined = (joined_first || joined_second) && (head_other == resp_data[REC_PARENT_LSB +: VERTEX_BITS]);
+
+  // roots seen in this check pass
+  // no union runs in a check pass, so a root's parity and contact hold to its end,
+  // and the table is emptied whenever the engine is not busy, as at every barrier
+  localparam int KNOWN_ROOTS = 8;
+  localparam int KNOWN_BITS = 3;
+
+  logic [KNOWN_ROOTS-1:0]                  known_valid;
+  logic [KNOWN_ROOTS-1:0][VERTEX_BITS-1:0] known_root;
+  logic [KNOWN_ROOTS-1:0]                  known_root_parity;
+  logic [KNOWN_ROOTS-1:0]                  known_root_contact;
+  logic [KNOWN_ROOTS-1:0]                  known_match;
+  logic [KNOWN_BITS-1:0]                   known_pointer;
+  logic                                    known;
+  logic                                    known_parity;
+  logic                                    known_contact;
+  logic                                    known_fill;
+
+  always_comb begin
+    for (int k = 0; k < KNOWN_ROOTS; k++) begin
+      known_match[k] = known_valid[k] && (known_root[k] == resp_data[REC_PARENT_LSB +: VERTEX_BITS]);
+    end
+  end
+
+  assign known = (head_goal == GOAL_CHECK) && (known_match != '0);
+  assign known_parity = (known_match & known_root_parity) != '0;
+  assign known_contact = (known_match & known_root_contact) != '0;
+  assign known_fill = resp_valid && !outstanding_discard[0] && (head_goal == GOAL_CHECK) && result_root && (known_match == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_grow || !busy) begin
+      known_valid <= '0;
+      known_pointer <= '0;
+    end else if (known_fill) begin
+      known_valid[known_pointer] <= 1'b1;
+      known_pointer <= known_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (known_fill) begin
+      known_root[known_pointer] <= resp_data[REC_PARENT_LSB +: VERTEX_BITS];
+      known_root_parity[known_pointer] <= resp_data[REC_PARITY];
+      known_root_contact[known_pointer] <= resp_data[REC_CONTACT];
+    end
+  end
+
   ufd_engine_result u_result (
     .resp_data        (resp_data),
     .root             (root),
@@ -420,6 +485,11 @@ module ufd_engine
     .boundary         (head_boundary),
     .path_empty       (head_path_empty),
     .root_contact     (head_contact),
+    .increment        (head_increment),
+    .path_clear       (head_path_clear),
+    .known            (known),
+    .known_parity     (known_parity),
+    .known_contact    (known_contact),
     .next_state       (result_state),
     .address_source   (result_address),
     .step             (result_step),
@@ -463,7 +533,10 @@ module ufd_engine
       .sweep                   (context_sweep[c]),
       .boundary                (context_boundary[c]),
       .path_empty              (context_path_empty[c]),
+      .path_clear              (context_path_clear[c]),
       .contact                 (context_contact[c]),
+      .increment               (context_increment[c]),
+      .cached                  (context_cached[c]),
       .other                   (context_other[c]),
       .other_rank              (context_other_rank[c]),
       .respond                 (respond[c]),
@@ -488,6 +561,7 @@ module ufd_engine
       .result_same_root        (result_same_root),
       .result_other_below      (result_other_below),
       .result_rank_equal       (result_rank_equal),
+      .result_joined           (result_joined),
       .graph_request           (graph_request[c]),
       .graph_vertex            (graph_vertex[c]),
       .graph_dir               (graph_dir[c]),

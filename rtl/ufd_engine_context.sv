@@ -25,7 +25,10 @@ module ufd_engine_context
   output logic                   sweep,
   output logic                   boundary,
   output logic                   path_empty,
+  output logic                   path_clear,
   output logic                   contact,
+  output logic                   increment,
+  output logic                   cached,
   output logic [VERTEX_BITS-1:0] other,
   output logic [3:0]             other_rank,
   input  logic                   respond,
@@ -50,6 +53,7 @@ module ufd_engine_context
   input  logic                   result_same_root,
   input  logic                   result_other_below,
   input  logic                   result_rank_equal,
+  input  logic                   result_joined,
 
   output logic                   graph_request,
   output logic [VERTEX_BITS-1:0] graph_vertex,
@@ -82,7 +86,6 @@ module ufd_engine_context
   logic                                   other_below;
   logic [3:0]                             rank;
   logic                                   parity;
-  logic                                   increment;
   logic                                   append_pending;
   logic                                   append_neighbour;
 
@@ -99,6 +102,18 @@ module ufd_engine_context
   assign deciding = state == S_DECIDE;
   assign swap = deciding && !same_root && other_below;
 
+  // after a union or a merge, other holds the root it ended on and the next find of
+  // the entry's vertex starts there, but a failed link leaves other on the far cluster
+  logic merge_done;
+  logic link_done;
+  logic link_failed;
+  logic joined;
+
+  assign merge_done = respond && (state == S_MERGE) && resp_data[RESP_FLAG];
+  assign link_done = respond && (state == S_LINK) && result_advance;
+  assign link_failed = respond && (state == S_LINK) && !resp_data[RESP_FLAG];
+  assign joined = respond && result_joined;
+
   // state
   logic [3:0] state_next;
 
@@ -106,6 +121,8 @@ module ufd_engine_context
     state_next = state;
     if (load) begin
       state_next = load_state;
+    end else if (joined) begin
+      state_next = S_DECIDE;
     end else if (respond) begin
       state_next = result_state;
     end else if (graph_return) begin
@@ -129,6 +146,8 @@ module ufd_engine_context
       address_next = ADDR_BITS'(resp_parent);
     end else if ((respond && (result_address == A_VERTEX)) || (graph_return && (graph_outcome == G_END))) begin
       address_next = ADDR_BITS'(vertex);
+    end else if (respond && (result_address == A_ROOT)) begin
+      address_next = cached ? ADDR_BITS'(other) : ADDR_BITS'(vertex);
     end else if (respond && (result_address == A_NEIGHBOUR)) begin
       address_next = ADDR_BITS'(neighbour);
     end else if ((respond && (result_address == A_OTHER)) || swap) begin
@@ -157,6 +176,7 @@ module ufd_engine_context
       path_full <= 1'b0;
       dir <= DIR_NW;
       regrow <= 1'b0;
+      cached <= 1'b0;
     end else begin
       state <= state_next;
       if (load || respond || (graph_return && (graph_outcome != G_FOUND))) begin
@@ -170,7 +190,7 @@ module ufd_engine_context
         append_pending <= 1'b1;
       end
       // the last vertex kept points at the root unless the path ran past the list
-      if (load) begin
+      if (load || joined) begin
         path_count <= '0;
       end else if (path_insert) begin
         path_count <= path_count + 3'd1;
@@ -179,7 +199,7 @@ module ufd_engine_context
       end else if (issue && (state == S_FOUND)) begin
         path_count <= path_count - 3'd1;
       end
-      if (load || (respond && result_root)) begin
+      if (load || joined || (respond && result_root)) begin
         path_full <= 1'b0;
       end else if (step && !path_insert) begin
         path_full <= 1'b1;
@@ -188,6 +208,11 @@ module ufd_engine_context
         dir <= DIR_NW;
       end else if (advance) begin
         dir <= dir + 3'd1;
+      end
+      if (load || link_failed) begin
+        cached <= 1'b0;
+      end else if (merge_done || link_done || (deciding && same_root)) begin
+        cached <= 1'b1;
       end
       if (load) begin
         regrow <= 1'b0;
@@ -223,7 +248,7 @@ module ufd_engine_context
         path[i] <= address[VERTEX_BITS-1:0];
       end
     end
-    if ((respond && result_other) || swap) begin
+    if ((respond && result_other) || swap || merge_done) begin
       other <= address[VERTEX_BITS-1:0];
     end
     if (respond && result_other) begin
@@ -243,7 +268,9 @@ module ufd_engine_context
     end else if (respond && result_root && (goal == GOAL_SECOND)) begin
       increment <= result_rank_equal;
     end
-    if (respond && result_root && (goal == GOAL_SECOND)) begin
+    if (joined) begin
+      same_root <= 1'b1;
+    end else if (respond && result_root && (goal == GOAL_SECOND)) begin
       same_root <= result_same_root;
       other_below <= result_other_below;
     end
@@ -312,6 +339,7 @@ module ufd_engine_context
   assign append_keep = (goal == GOAL_CHECK) && keep;
 
   assign path_empty = !path_full && (path_count[2:1] == 2'd0);
+  assign path_clear = !path_full && (path_count == '0);
   assign free = state == S_FREE;
 
 endmodule

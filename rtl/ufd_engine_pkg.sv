@@ -32,6 +32,7 @@ package ufd_engine_pkg;
   localparam logic [2:0] A_VERTEX = 3'd2;
   localparam logic [2:0] A_NEIGHBOUR = 3'd3;
   localparam logic [2:0] A_OTHER = 3'd4;
+  localparam logic [2:0] A_ROOT = 3'd5;
 
   // graph lookup outcome
   localparam logic [1:0] G_FOUND = 2'd0;

@@ -10,6 +10,11 @@ module ufd_engine_result
   input  logic                 boundary,
   input  logic                 path_empty,
   input  logic                 root_contact,
+  input  logic                 increment,
+  input  logic                 path_clear,
+  input  logic                 known,
+  input  logic                 known_parity,
+  input  logic                 known_contact,
 
   output logic [3:0]           next_state,
   output logic [2:0]           address_source,
@@ -112,7 +117,7 @@ module ufd_engine_result
           regrow = edge_state == 2'd0;
           advance = 1'b1;
         end else if (boundary) begin
-          address_source = A_VERTEX;
+          address_source = A_ROOT;
           goal_write = 1'b1;
           goal_next = GOAL_MERGE;
           parity_write = 1'b1;
@@ -128,7 +133,10 @@ module ufd_engine_result
       end
       S_LINK: begin
         goal_write = 1'b1;
-        if (flag) begin
+        // a merge of even parity, no contact and no rank change is left out
+        if (flag && !parity && !contact && !increment) begin
+          advance = 1'b1;
+        end else if (flag) begin
           parity_write = 1'b1;
           parity_next = parity;
           contact_next = contact;
@@ -167,6 +175,26 @@ module ufd_engine_result
       end
     end
 
+    // the parent is a root already seen in this check pass, so it is not read
+    if (find && !root && known) begin
+      keep_write = 1'b1;
+      keep_next = known_parity && !known_contact;
+      kept = known_parity && !known_contact;
+      parity_write = 1'b1;
+      parity_next = known_parity;
+      contact_next = known_contact;
+      if (!path_clear) begin
+        next_state = S_FOUND;
+      end else if (known_contact) begin
+        address_source = A_VERTEX;
+        next_state = S_FREE;
+      end else begin
+        address_source = A_VERTEX;
+        append = !sweep;
+        next_state = sweep ? S_BMSET : S_FINISH;
+      end
+    end
+
     // root found and path compressed
     if (found) begin
       case (goal)
@@ -181,7 +209,7 @@ module ufd_engine_result
         end
         GOAL_FIRST: begin
           other_write = 1'b1;
-          address_source = A_VERTEX;
+          address_source = A_ROOT;
           goal_write = 1'b1;
           goal_next = GOAL_SECOND;
           next_state = S_READ;
@@ -201,7 +229,7 @@ module ufd_engine_result
     end
   end
 
-  assign step = find && !root;
+  assign step = find && !root && !known;
   assign root_found = find && root;
 
 endmodule
