@@ -405,9 +405,16 @@ Frontier
 The ping list (list 0) and the pong list (list 1) each hold 1,024 entries, four
 14-bit entries a word (``{keep, vertex}`` at bits ``[14 n +: 14]``). The load
 and the grow passes append to the ping list, the check pass reads the ping
-list and appends to the pong list, and the grow pass reads the pong list. The
-frontier hands out one entry a cycle to one engine that has a free context,
-round-robin, and takes one append a cycle, round-robin.
+list and appends to the pong list, and the grow pass reads the pong list.
+
+The frontier holds one entry register for each engine. An engine with a free
+context takes the entry in its register, and in the same cycle the frontier
+refills the registers of up to four such engines, with a priority that rotates
+every cycle. It reads the list a word ahead, so that the four entries can span
+two words, and a sweep offers four consecutive vertices a cycle. The frontier
+takes up to four appends a cycle, with a rotating priority, and packs them into
+the word it is assembling, which it writes once the word is full or the
+appends pause.
 
 An append to a full ping list is dropped and sets the overflow flag, while the
 vertex keeps its mark. The next check pass then sweeps every vertex

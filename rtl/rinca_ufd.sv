@@ -305,8 +305,8 @@ module rinca_ufd
   // frontier lists
   logic [ENGINES-1:0]              engine_want;
   logic [ENGINES-1:0]              entry_valid;
-  logic [VERTEX_BITS-1:0]          entry_vertex;
-  logic                            entry_keep;
+  logic [ENGINES*VERTEX_BITS-1:0]  entry_vertex;
+  logic [ENGINES-1:0]              entry_keep;
   logic                            entry_sweep;
   logic [APPENDERS-1:0]            app_valid;
   logic [APPENDERS*VERTEX_BITS-1:0] app_vertex;
@@ -398,8 +398,8 @@ module rinca_ufd
       .base_slot    (base_slot),
       .want         (engine_want[e]),
       .entry_valid  (entry_valid[e]),
-      .entry_vertex (entry_vertex),
-      .entry_keep   (entry_keep),
+      .entry_vertex (entry_vertex[e*VERTEX_BITS +: VERTEX_BITS]),
+      .entry_keep   (entry_keep[e]),
       .entry_sweep  (entry_sweep),
       .req_valid    (req_valid[e]),
       .req_op       (req_op[e*OP_BITS +: OP_BITS]),

@@ -14,8 +14,8 @@ module ufd_frontier
   output logic                               overflow_event,
   input  logic [ENGINES-1:0]                 engine_want,
   output logic [ENGINES-1:0]                 entry_valid,
-  output logic [VERTEX_BITS-1:0]             entry_vertex,
-  output logic                               entry_keep,
+  output logic [ENGINES*VERTEX_BITS-1:0]     entry_vertex,
+  output logic [ENGINES-1:0]                 entry_keep,
   output logic                               entry_sweep,
   input  logic [ENGINES:0]                   app_valid,
   input  logic [(ENGINES+1)*VERTEX_BITS-1:0] app_vertex,
@@ -28,27 +28,57 @@ module ufd_frontier
   localparam int WORD_ENTRIES = 4;
   localparam int PACK_BITS = WORD_ENTRIES * ENTRY_BITS;
   localparam int COUNT_BITS = 11;
-  localparam logic [VERTEX_BITS-1:0] SWEEP_END = VERTEX_BITS'(VERTICES);
-  localparam int ARBITER_BITS = 16;
+  localparam int LEFT_BITS = 13;
+  localparam int RANK_BITS = ($clog2(APPENDERS + 1) > 3) ? $clog2(APPENDERS + 1) : 3;
+  localparam int START_BITS = $clog2(APPENDERS);
+  localparam logic [LEFT_BITS-1:0] SWEEP_TOTAL = LEFT_BITS'(VERTICES);
 
-  function automatic logic [ARBITER_BITS-1:0] higher(input logic [ARBITER_BITS-1:0] bits);
-    logic [ARBITER_BITS-1:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < ARBITER_BITS; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+  // order of two requesters in a round that begins at start
+  function automatic logic ahead(input int first, input int second, input int start, input int size);
+    int first_key;
+    int second_key;
+    first_key = (first >= start) ? first - start : first + size - start;
+    second_key = (second >= start) ? second - start : second + size - start;
+    return first_key < second_key;
+  endfunction
+
+  // append ranks, up to four appends a cycle
+  logic [START_BITS-1:0]                 append_start;
+  logic [APPENDERS-1:0][RANK_BITS-1:0]   append_rank;
+  logic [RANK_BITS-1:0]                  append_requests;
+  logic                                  role_change;
+
+  always_comb begin
+    append_requests = '0;
+    for (int a = 0; a < APPENDERS; a++) begin
+      append_rank[a] = '0;
+      append_requests = append_requests + RANK_BITS'(app_valid[a]);
+      for (int j = 0; j < APPENDERS; j++) begin
+        if (app_valid[j] && ahead(j, a, int'(append_start), APPENDERS)) begin
+          append_rank[a] = append_rank[a] + RANK_BITS'(1);
+        end
+      end
     end
-    return seen;
-  endfunction
+  end
 
-  function automatic logic [ARBITER_BITS-1:0] first_set(input logic [ARBITER_BITS-1:0] bits);
-    return bits & ~higher(bits);
-  endfunction
+  // no append in the cycle of a role change, so a partial word still goes to the old list
+  assign role_change = load_start || pass_start;
 
-  function automatic logic [ARBITER_BITS-1:0] round_robin(input logic [ARBITER_BITS-1:0] requests, input logic [ARBITER_BITS-1:0] mask);
-    logic [ARBITER_BITS-1:0] masked;
-    masked = requests & mask;
-    return (masked != '0) ? first_set(masked) : first_set(requests);
-  endfunction
+  always_comb begin
+    for (int a = 0; a < APPENDERS; a++) begin
+      app_ready[a] = !role_change && app_valid[a] && (append_rank[a] < RANK_BITS'(WORD_ENTRIES));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      append_start <= '0;
+    end else if (append_start == START_BITS'(APPENDERS - 1)) begin
+      append_start <= '0;
+    end else begin
+      append_start <= append_start + START_BITS'(1);
+    end
+  end
 
   // list state
   logic [COUNT_BITS-1:0] ping_count;
@@ -56,58 +86,77 @@ module ufd_frontier
   logic                  overflow;
   logic                  append_list;
 
-  // append arbitration
-  logic [ARBITER_BITS-1:0] append_mask;
-  logic [ARBITER_BITS-1:0] append_grant;
-  logic                    append_accept;
-  logic [ENTRY_BITS-1:0]   append_entry;
-  logic [COUNT_BITS-1:0]   append_count;
-  logic                    append_full;
+  // room left in the list being appended
+  logic [COUNT_BITS-1:0] append_count;
+  logic [1:0]            append_fill;
+  logic [2:0]            append_room;
+  logic [2:0]            append_taken;
+  logic [2:0]            store_count;
+  logic [APPENDERS-1:0]  store;
+  logic                  drop;
 
-  // no append in the cycle of a role change, so a partial word still goes to the old list
-  assign append_grant = (load_start || pass_start) ? '0 : round_robin(ARBITER_BITS'(app_valid), append_mask);
-  assign app_ready = append_grant[APPENDERS-1:0];
-  assign append_accept = app_ready != '0;
   assign append_count = append_list ? pong_count : ping_count;
-  assign append_full = append_count[COUNT_BITS-1];
+  assign append_fill = append_count[1:0];
 
   always_comb begin
-    append_entry = '0;
+    if (append_count[COUNT_BITS-1]) begin
+      append_room = 3'd0;
+    end else if (append_count[COUNT_BITS-2:2] == '1) begin
+      append_room = 3'd4 - {1'b0, append_fill};
+    end else begin
+      append_room = 3'd4;
+    end
+  end
+
+  always_comb begin
+    if (role_change) begin
+      append_taken = 3'd0;
+    end else if (append_requests >= RANK_BITS'(WORD_ENTRIES)) begin
+      append_taken = 3'd4;
+    end else begin
+      append_taken = append_requests[2:0];
+    end
+  end
+
+  assign store_count = (append_taken < append_room) ? append_taken : append_room;
+  assign drop = append_taken > append_room;
+
+  always_comb begin
     for (int a = 0; a < APPENDERS; a++) begin
-      if (app_ready[a]) begin
-        append_entry = append_entry | {app_keep[a], app_vertex[a*VERTEX_BITS +: VERTEX_BITS]};
-      end
+      store[a] = app_ready[a] && (append_rank[a] < RANK_BITS'(append_room));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      append_mask <= '0;
-    end else if (append_accept) begin
-      append_mask <= higher(append_grant);
-    end
-  end
-
-  // packing four entries a word
-  logic                 pack_dirty;
-  logic [PACK_BITS-1:0] pack_data;
-  logic [PACK_BITS-1:0] pack_next;
-  logic                 pack_store;
-
-  assign pack_store = append_accept && !append_full;
+  // an append lands at (fill + rank) mod 4, and the entries past the word end wrap into the next word
+  logic [WORD_ENTRIES-1:0][ENTRY_BITS-1:0] pack_data;
+  logic [WORD_ENTRIES-1:0][ENTRY_BITS-1:0] ring_in;
+  logic [WORD_ENTRIES-1:0][ENTRY_BITS-1:0] word_out;
+  logic [2:0]                              fill_sum;
+  logic                                    pack_dirty;
+  logic                                    word_complete;
+  logic                                    flush;
 
   always_comb begin
-    pack_next = pack_data;
-    for (int slot = 0; slot < WORD_ENTRIES; slot++) begin
-      if (append_count[1:0] == 2'(slot)) begin
-        pack_next[ENTRY_BITS*slot +: ENTRY_BITS] = append_entry;
+    ring_in = '0;
+    for (int j = 0; j < WORD_ENTRIES; j++) begin
+      for (int a = 0; a < APPENDERS; a++) begin
+        if (store[a] && (append_rank[a][1:0] == 2'(j) - append_fill)) begin
+          ring_in[j] = ring_in[j] | {app_keep[a], app_vertex[a*VERTEX_BITS +: VERTEX_BITS]};
+        end
       end
+    end
+    for (int j = 0; j < WORD_ENTRIES; j++) begin
+      word_out[j] = (j < int'(append_fill)) ? pack_data[j] : ring_in[j];
     end
   end
 
+  assign fill_sum = {1'b0, append_fill} + store_count;
+  assign word_complete = fill_sum[2];
+  assign flush = pack_dirty && (store_count == 3'd0);
+
   always_ff @(posedge clk) begin
-    if (pack_store) begin
-      pack_data <= pack_next;
+    if (store_count != 3'd0) begin
+      pack_data <= word_complete ? ring_in : word_out;
     end
   end
 
@@ -116,18 +165,13 @@ module ufd_frontier
   logic                 write_list;
   logic [7:0]           write_word;
   logic [PACK_BITS-1:0] write_data;
-  logic                 word_complete;
-  logic                 flush;
-
-  assign word_complete = pack_store && append_count[1:0] == 2'd3;
-  assign flush = pack_dirty && !pack_store;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pack_dirty <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      pack_dirty <= pack_store && !word_complete;
+      pack_dirty <= (store_count != 3'd0) && (fill_sum[1:0] != 2'd0);
       write_valid <= word_complete || flush;
     end
   end
@@ -136,11 +180,17 @@ module ufd_frontier
     if (word_complete || flush) begin
       write_list <= append_list;
       write_word <= append_count[9:2];
-      write_data <= pack_store ? pack_next : pack_data;
+      write_data <= word_complete ? word_out : pack_data;
     end
   end
 
   // list counts, roles and the overflow flag
+  logic [COUNT_BITS-3:0] count_word_next;
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign count_word_next = append_count[COUNT_BITS-1:2] + 9'd1;
+  assign count_next = {word_complete ? count_word_next : append_count[COUNT_BITS-1:2], fill_sum[1:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ping_count <= '0;
@@ -150,7 +200,7 @@ module ufd_frontier
       pass_sweep <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      overflow_event <= append_accept && append_full && !overflow;
+      overflow_event <= drop && !overflow;
       if (load_start) begin
         ping_count <= '0;
         append_list <= 1'b0;
@@ -163,90 +213,185 @@ module ufd_frontier
         append_list <= 1'b1;
         pass_sweep <= overflow;
         overflow <= 1'b0;
-      end else if (append_accept && append_full) begin
-        overflow <= 1'b1;
-      end else if (pack_store && append_list) begin
-        pong_count <= pong_count + 11'd1;
-      end else if (pack_store) begin
-        ping_count <= ping_count + 11'd1;
+      end else begin
+        if (drop) begin
+          overflow <= 1'b1;
+        end
+        if (append_list) begin
+          pong_count <= count_next;
+        end else begin
+          ping_count <= count_next;
+        end
       end
     end
   end
 
-  // read side
-  logic                  reading;
-  logic                  read_list;
-  logic [COUNT_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0] read_total;
-  logic                  word_ready;
-  logic                  fetch_pending;
-  logic                  sweeping;
-  logic [VERTEX_BITS-1:0] sweep_vertex;
+  // read side, the current word and the next word in the SRAM output
+  logic                                      reading;
+  logic                                      sweeping;
+  logic                                      sweep_now;
+  logic                                      read_list;
+  logic [1:0]                                read_offset;
+  logic [LEFT_BITS-1:0]                      left;
+  logic [VERTEX_BITS-3:0]                    sweep_word;
+  logic                                      current_valid;
+  logic [WORD_ENTRIES-1:0][ENTRY_BITS-1:0]   current_word;
+  logic                                      next_valid;
+  logic [WORD_ENTRIES-1:0][ENTRY_BITS-1:0]   next_word;
+  logic [7:0]                                fetch_word;
+  logic [8:0]                                fetch_left;
+  logic [63:0]                               list_rdata [2];
+  logic [COUNT_BITS-1:0]                     read_count;
 
-  logic                  out_valid;
-  logic                  handout;
-  logic                  out_free;
-  logic                  more_list;
-  logic                  more_sweep;
-  logic                  move_list;
-  logic                  move_sweep;
-  logic                  word_used;
-  logic                  fetch_needed;
-  logic                  fetch_blocked;
-  logic                  fetch;
-  logic [7:0]            fetch_word;
-  logic [63:0]           list_rdata [2];
-  logic [PACK_BITS-1:0]  read_word;
-  logic [ENTRY_BITS-1:0] read_entry;
+  assign sweep_now = pass_grow ? pass_sweep : overflow;
+  assign read_count = pass_grow ? pong_count : ping_count;
+  assign next_word = read_list ? list_rdata[1][PACK_BITS-1:0] : list_rdata[0][PACK_BITS-1:0];
 
-  assign read_total = read_list ? pong_count : ping_count;
-  assign more_list = reading && read_pointer != read_total;
-  assign more_sweep = sweeping && sweep_vertex != SWEEP_END;
-  assign out_free = !out_valid || handout;
-  assign move_list = more_list && word_ready && out_free;
-  assign move_sweep = more_sweep && out_free;
-  assign word_used = move_list && read_pointer[1:0] == 2'd3;
+  // entries on offer this cycle
+  logic [2:0] left_count;
+  logic [2:0] window_count;
+  logic [2:0] offer;
 
-  // fetch the next word as the last entry of this one moves out
-  assign fetch_needed = reading && (fetch_pending || word_used);
+  assign left_count = (left[LEFT_BITS-1:2] != '0) ? 3'd4 : {1'b0, left[1:0]};
+
+  always_comb begin
+    if (sweeping) begin
+      window_count = 3'd4;
+    end else if (!current_valid) begin
+      window_count = 3'd0;
+    end else if (next_valid) begin
+      window_count = 3'd4;
+    end else begin
+      window_count = 3'd4 - {1'b0, read_offset};
+    end
+  end
+
+  assign offer = (left_count < window_count) ? left_count : window_count;
+
+  // entry k of the offer sits at ring position (read_offset + k) mod 4
+  logic [WORD_ENTRIES-1:0][ENTRY_BITS-1:0] ring_out;
+  logic [VERTEX_BITS-3:0]                  sweep_word_next;
+
+  assign sweep_word_next = sweep_word + 11'd1;
+
+  always_comb begin
+    for (int j = 0; j < WORD_ENTRIES; j++) begin
+      if (sweeping) begin
+        ring_out[j] = {1'b0, (j < int'(read_offset)) ? sweep_word_next : sweep_word, 2'(j)};
+      end else begin
+        ring_out[j] = (j < int'(read_offset)) ? next_word[j] : current_word[j];
+      end
+    end
+  end
+
+  // engine ranks, up to four entries a cycle
+  logic [START_BITS-1:0]               engine_start;
+  logic [ENGINES-1:0][RANK_BITS-1:0]   engine_rank;
+  logic [RANK_BITS-1:0]                engine_requests;
+  logic [ENGINES-1:0]                  fill;
+  logic [2:0]                          taken;
+
+  always_comb begin
+    engine_requests = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_rank[e] = '0;
+      engine_requests = engine_requests + RANK_BITS'(engine_want[e]);
+      for (int j = 0; j < ENGINES; j++) begin
+        if (engine_want[j] && ahead(j, e, int'(engine_start), ENGINES)) begin
+          engine_rank[e] = engine_rank[e] + RANK_BITS'(1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      fill[e] = engine_want[e] && (engine_rank[e] < RANK_BITS'(offer));
+    end
+  end
+
+  assign taken = (engine_requests < RANK_BITS'(offer)) ? engine_requests[2:0] : offer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_start <= '0;
+    end else if (engine_start >= START_BITS'(ENGINES - 1)) begin
+      engine_start <= '0;
+    end else begin
+      engine_start <= engine_start + START_BITS'(1);
+    end
+  end
+
+  // remaining entries, which drop by at most one word a cycle
+  logic [2:0]             left_low;
+  logic [LEFT_BITS-3:0]   left_word_next;
+  logic [LEFT_BITS-1:0]   left_next;
+
+  assign left_low = {1'b0, left[1:0]} - {1'b0, taken[1:0]};
+  assign left_word_next = left[LEFT_BITS-1:2] - 11'd1;
+  assign left_next = {(taken[2] || left_low[2]) ? left_word_next : left[LEFT_BITS-1:2], left_low[1:0]};
+
+  // word moves and fetches
+  logic [2:0] offset_sum;
+  logic       word_done;
+  logic       advance;
+  logic       fetch_blocked;
+  logic       fetch;
+
+  assign offset_sum = {1'b0, read_offset} + taken;
+  assign word_done = offset_sum[2];
+  assign advance = !current_valid || word_done;
   // the first fetch of a pass waits for the last write of the previous pass to this list
-  assign fetch_blocked = write_valid && write_list == read_list;
-  assign fetch = fetch_needed && !fetch_blocked;
-  assign fetch_word = fetch_pending ? read_pointer[9:2] : read_pointer[9:2] + 8'd1;
-
-  assign read_word = read_list ? list_rdata[1][PACK_BITS-1:0] : list_rdata[0][PACK_BITS-1:0];
-  assign read_entry = read_word[ENTRY_BITS*read_pointer[1:0] +: ENTRY_BITS];
+  assign fetch_blocked = write_valid && (write_list == read_list);
+  // fetch only while the SRAM output is surely free, so that the fetch does not wait on the engines' wants
+  assign fetch = reading && !role_change && (fetch_left != '0) && !(current_valid && next_valid) && !fetch_blocked;
 
   always_ff @(posedge clk) begin
     if (rst || load_start) begin
       reading <= 1'b0;
       sweeping <= 1'b0;
-      fetch_pending <= 1'b0;
-      word_ready <= 1'b0;
+      entry_sweep <= 1'b0;
+      current_valid <= 1'b0;
+      next_valid <= 1'b0;
+      left <= '0;
     end else if (pass_start) begin
-      reading <= !(pass_grow ? pass_sweep : overflow);
-      sweeping <= pass_grow ? pass_sweep : overflow;
-      fetch_pending <= 1'b1;
-      word_ready <= 1'b0;
+      reading <= !sweep_now;
+      sweeping <= sweep_now;
+      entry_sweep <= sweep_now;
+      current_valid <= 1'b0;
+      next_valid <= 1'b0;
+      left <= sweep_now ? SWEEP_TOTAL : LEFT_BITS'(read_count);
     end else begin
-      fetch_pending <= fetch_needed && !fetch;
-      if (fetch) begin
-        word_ready <= 1'b1;
-      end else if (word_used) begin
-        word_ready <= 1'b0;
+      left <= left_next;
+      if (advance) begin
+        current_valid <= next_valid;
       end
+      next_valid <= fetch || (next_valid && !advance);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
       read_list <= pass_grow;
-      read_pointer <= '0;
-      sweep_vertex <= '0;
-    end else if (move_list) begin
-      read_pointer <= read_pointer + 11'd1;
-    end else if (move_sweep) begin
-      sweep_vertex <= sweep_vertex + 13'd1;
+      read_offset <= '0;
+      sweep_word <= '0;
+      fetch_word <= '0;
+      fetch_left <= 9'(read_count[COUNT_BITS-1:2]) + 9'(read_count[1:0] != 2'd0);
+    end else begin
+      read_offset <= offset_sum[1:0];
+      if (word_done) begin
+        sweep_word <= sweep_word_next;
+      end
+      if (fetch) begin
+        fetch_word <= fetch_word + 8'd1;
+        fetch_left <= fetch_left - 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && next_valid) begin
+      current_word <= next_word;
     end
   end
 
@@ -279,48 +424,39 @@ module ufd_frontier
     .rdata (list_rdata[1])
   );
 
-  // entry handout
-  logic [ARBITER_BITS-1:0] handout_mask;
-  logic [ARBITER_BITS-1:0] handout_grant;
+  // entry slots, one an engine, refilled while the engine wants
+  logic [ENGINES-1:0]                 slot_valid;
+  logic [ENGINES-1:0][ENTRY_BITS-1:0] slot_entry;
 
-  assign handout_grant = out_valid ? round_robin(ARBITER_BITS'(engine_want), handout_mask) : '0;
-  assign entry_valid = handout_grant[ENGINES-1:0];
-  assign handout = entry_valid != '0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      handout_mask <= '0;
-    end else if (handout) begin
-      handout_mask <= higher(handout_grant);
-    end
-  end
+  assign entry_valid = slot_valid & engine_want;
 
   always_ff @(posedge clk) begin
     if (rst || load_start || pass_start) begin
-      out_valid <= 1'b0;
-    end else if (move_list || move_sweep) begin
-      out_valid <= 1'b1;
-    end else if (handout) begin
-      out_valid <= 1'b0;
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= fill | (slot_valid & ~entry_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move_list) begin
-      entry_vertex <= read_entry[VERTEX_BITS-1:0];
-      entry_keep <= read_entry[VERTEX_BITS];
-      entry_sweep <= 1'b0;
-    end else if (move_sweep) begin
-      entry_vertex <= sweep_vertex;
-      entry_keep <= 1'b0;
-      entry_sweep <= 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (fill[e]) begin
+        slot_entry[e] <= ring_out[read_offset + engine_rank[e][1:0]];
+      end
     end
   end
 
-  assign drained = !out_valid && !more_list && !more_sweep;
-  assign idle = !pack_dirty && !write_valid && app_valid == '0;
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      entry_vertex[e*VERTEX_BITS +: VERTEX_BITS] = slot_entry[e][VERTEX_BITS-1:0];
+      entry_keep[e] = slot_entry[e][VERTEX_BITS];
+    end
+  end
+
+  assign drained = (slot_valid == '0) && (left == '0);
+  assign idle = !pack_dirty && !write_valid && (app_valid == '0);
 
   // a list that is being read takes no write
-  assert property (@(posedge clk) disable iff (rst) !(write_valid && reading && word_ready && write_list == read_list));
+  assert property (@(posedge clk) disable iff (rst) !(write_valid && reading && (current_valid || next_valid) && (write_list == read_list)));
 
 endmodule
