@@ -315,7 +315,8 @@ Crossbar and find hop
 ~~~~~~~~~~~~~~~~~~~~~
 
 The requesters are the ENGINES engines (0 to ENGINES-1), the ingest, the peel
-dispatcher and the four peel lanes. The targets are the eight vertex banks
+dispatcher and two ports for each of the four peel lanes, the lane's vertex
+port followed by its edge port, ENGINES + 10 requesters in all. The targets are the eight vertex banks
 (0 to 7) and the four edge banks (8 to 11). A request names an operation, an
 address (vertex or edge index) and 18 data bits. The crossbar takes the
 target from the operation and the address (``v mod 8`` or ``8 + e mod 4``).
@@ -428,7 +429,8 @@ Peeler
 The dispatcher takes the candidates from the ingest in order. It READs a
 candidate and passes it over if its mark is set. Otherwise it finds the
 candidate's root, and passes it over if a busy lane is working on the cluster
-of that root. Otherwise it waits for a free lane and starts it on the
+of that root. The find stops early at an ancestor that is the root of a busy
+lane's cluster. Otherwise it waits for a free lane and starts it on the
 candidate. A lane first VISITs its root; if that fails, another lane has
 finished the cluster since the dispatcher's READ, and the lane stops.
 
@@ -437,16 +439,25 @@ and a VISIT of the far vertex of each full edge, and records each visited
 vertex with the direction of its tree edge (from the vertex to its parent) in
 its forest store, eight 16-bit records (``{direction, vertex}``) to a
 128-bit word, 2,048 a lane. VISIT also writes the direction into the record's
-rank field for the path walk of step 4. A lane keeps several accesses in
-flight, and since its responses come back in order, its records come out in
-the order of the search.
+rank field for the path walk of step 4. A lane has two crossbar ports. Its
+edge port carries the EREADs and its vertex port the VISITs, READs and
+TOGGLEs, so that it can issue one of each in a cycle. Each port receives its
+responses in order, and the lane issues its VISITs in the order of the EREAD
+responses, so its records come out in the order of the search. The scan passes
+over the tree edge of each vertex.
 
-It then reads the records back in reverse and READs each vertex. A vertex with
+It then reads the records back in reverse, starting at the last record whose
+vertex held a defect when it was visited, since no later record has a defect
+below it, and READs each vertex. A vertex with
 its defect set flips its tree edge and TOGGLEs its parent. A lane issues no
 READ of a vertex while a TOGGLE to it may still be decided by an access in
 flight (hazard check). The root's residue goes to the boundary along the path
 from the boundary vertex, which the lane walks by READs of the tree
-directions.
+directions. The root keeps a defect exactly when the cluster holds an odd
+number of defects, which the lane counts from its VISIT responses, so it does
+not read the root. A lane whose root keeps a defect with no boundary edge
+raises a peel error instead, and the peeler passes each lane's error on as one
+pulse to the register file.
 
 A cluster larger than 2,048 vertices is peeled alone: the lane that fills its
 store waits until the other lanes are idle and the dispatcher has stopped, and

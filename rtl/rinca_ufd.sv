@@ -41,10 +41,11 @@ module rinca_ufd
   output logic [15:0]  scan_out
 );
 
-  localparam int REQUESTERS = ENGINES + 6;
-  localparam int ID_BITS = 4;
+  localparam int REQUESTERS = ENGINES + 10;
+  localparam int ID_BITS = $clog2(REQUESTERS);
   localparam int REQ_INGEST = ENGINES;
   localparam int REQ_PEEL = ENGINES + 1;
+  localparam int PEEL_PORTS = 2 * LANES + 1;
   localparam int APPENDERS = ENGINES + 1;
 
   // chains are stitched after placement
@@ -128,6 +129,8 @@ module rinca_ufd
   logic [5:0]         grow_rounds;
   logic               grow_cap;
   logic               overflow_event;
+  logic               pass_sweep;
+  logic               peel_error;
   logic [3:0]         hop_max [ENGINES];
   logic [7:0]         hop_banks [ENGINES];
   logic [ENGINES-1:0] engine_mask;
@@ -159,6 +162,8 @@ module rinca_ufd
     .grow_rounds    (grow_rounds),
     .grow_cap       (grow_cap),
     .overflow_event (overflow_event),
+    .pass_sweep     (pass_sweep),
+    .peel_error     (peel_error),
     .hop_max        (hop_max),
     .hop_banks      (hop_banks)
   );
@@ -171,7 +176,6 @@ module rinca_ufd
   logic load_done;
   logic pass_start;
   logic pass_grow;
-  logic pass_sweep;
   logic frontier_drained;
   logic frontier_idle;
   logic [ENGINES-1:0] engine_idle;
@@ -211,7 +215,7 @@ module rinca_ufd
     .grow_cap         (grow_cap)
   );
 
-  // crossbar requesters: engines, ingest, peel dispatcher, four peel lanes
+  // crossbar requesters: engines, ingest, peel dispatcher, two ports a peel lane
   logic [REQUESTERS-1:0]            req_valid;
   logic [REQUESTERS*OP_BITS-1:0]    req_op;
   logic [REQUESTERS*ADDR_BITS-1:0]  req_addr;
@@ -435,17 +439,18 @@ module rinca_ufd
     .cand_vertex  (cand_vertex),
     .cand_ready   (cand_ready),
     .cand_done    (cand_done),
-    .req_valid    (req_valid[REQ_PEEL +: 5]),
-    .req_op       (req_op[REQ_PEEL*OP_BITS +: 5*OP_BITS]),
-    .req_addr     (req_addr[REQ_PEEL*ADDR_BITS +: 5*ADDR_BITS]),
-    .req_data     (req_data[REQ_PEEL*DATA_BITS +: 5*DATA_BITS]),
-    .req_grant    (req_grant[REQ_PEEL +: 5]),
-    .resp_valid   (resp_valid[REQ_PEEL +: 5]),
-    .resp_data    (resp_data[REQ_PEEL*RESP_BITS +: 5*RESP_BITS]),
+    .req_valid    (req_valid[REQ_PEEL +: PEEL_PORTS]),
+    .req_op       (req_op[REQ_PEEL*OP_BITS +: PEEL_PORTS*OP_BITS]),
+    .req_addr     (req_addr[REQ_PEEL*ADDR_BITS +: PEEL_PORTS*ADDR_BITS]),
+    .req_data     (req_data[REQ_PEEL*DATA_BITS +: PEEL_PORTS*DATA_BITS]),
+    .req_grant    (req_grant[REQ_PEEL +: PEEL_PORTS]),
+    .resp_valid   (resp_valid[REQ_PEEL +: PEEL_PORTS]),
+    .resp_data    (resp_data[REQ_PEEL*RESP_BITS +: PEEL_PORTS*RESP_BITS]),
     .flip_valid   (flip_valid),
     .flip_qubit   (flip_qubit),
     .carry_valid  (carry_valid),
-    .carry_check  (carry_check)
+    .carry_check  (carry_check),
+    .peel_error   (peel_error)
   );
 
   // flip accumulator and correction port

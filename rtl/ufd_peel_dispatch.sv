@@ -39,6 +39,7 @@ module ufd_peel_dispatch
   logic [VERTEX_BITS-1:0] parent;
   logic [VERTEX_BITS-1:0] lane_root [LANES];
   logic                   same_cluster;
+  logic                   parent_taken;
   logic [LANES-1:0]       free_lane;
   logic                   take;
 
@@ -51,11 +52,15 @@ module ufd_peel_dispatch
   assign req_data = '0;
 
   // busy lane on the same cluster
+  // a parent that is the root of a busy lane's cluster ends the find early
   always_comb begin
     same_cluster = 1'b0;
+    parent_taken = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_idle[lane] && lane_root[lane] == vertex)
         same_cluster = 1'b1;
+      if (!lane_idle[lane] && lane_root[lane] == parent)
+        parent_taken = 1'b1;
     end
   end
 
@@ -129,6 +134,8 @@ module ufd_peel_dispatch
         end
         STATE_CHECK: begin
           if (first && record[REC_MARK]) begin
+            state <= STATE_TAKE;
+          end else if (parent_taken) begin
             state <= STATE_TAKE;
           end else if (parent == vertex) begin
             state <= STATE_START;

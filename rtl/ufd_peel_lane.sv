@@ -13,18 +13,25 @@ module ufd_peel_lane
   output logic                   idle,
   output logic                   waiting,
 
-  output logic                   req_valid,
-  output logic [OP_BITS-1:0]     req_op,
-  output logic [ADDR_BITS-1:0]   req_addr,
-  output logic [DATA_BITS-1:0]   req_data,
-  input  logic                   req_grant,
-  input  logic                   resp_valid,
-  input  logic [RESP_BITS-1:0]   resp_data,
+  output logic                   vertex_req_valid,
+  output logic [OP_BITS-1:0]     vertex_req_op,
+  output logic [ADDR_BITS-1:0]   vertex_req_addr,
+  output logic [DATA_BITS-1:0]   vertex_req_data,
+  input  logic                   vertex_req_grant,
+  input  logic                   vertex_resp_valid,
+  input  logic [RESP_BITS-1:0]   vertex_resp_data,
+
+  output logic                   edge_req_valid,
+  output logic [ADDR_BITS-1:0]   edge_req_addr,
+  input  logic                   edge_req_grant,
+  input  logic                   edge_resp_valid,
+  input  logic [RESP_BITS-1:0]   edge_resp_data,
 
   output logic                   flip_valid,
   output logic [QUBIT_BITS-1:0]  flip_qubit,
   output logic                   carry_valid,
   output logic [CHECK_BITS-1:0]  carry_check,
+  output logic                   peel_error,
 
   output logic                   append_valid,
   output logic [12:0]            append_index,
@@ -36,6 +43,9 @@ module ufd_peel_lane
 
   localparam int INDEX_BITS = 13;
   localparam int VISIT_DEPTH = 8;
+  localparam int VISIT_BITS = $clog2(VISIT_DEPTH);
+  localparam int STAGED_DEPTH = 2;
+  localparam int STAGED_BITS = $clog2(STAGED_DEPTH);
   localparam int SLOTS_IN_FLIGHT = 8;
   localparam int DELAY = HOP_CYCLES - 1;
   localparam int PAYLOAD_BITS = 17;
@@ -50,7 +60,6 @@ module ufd_peel_lane
   localparam logic [1:0] STEP_FLIP = 2'd2;
   localparam logic [1:0] STEP_NEXT = 2'd3;
 
-  localparam logic [1:0] KIND_EREAD = 2'd0;
   localparam logic [1:0] KIND_VISIT = 2'd1;
   localparam logic [1:0] KIND_READ = 2'd2;
   localparam logic [1:0] KIND_TOGGLE = 2'd3;
@@ -59,16 +68,18 @@ module ufd_peel_lane
 
   logic [1:0]             phase;
   logic [1:0]             step;
-  logic                   step_root;
   logic [VERTEX_BITS-1:0] root;
   logic                   searching;
   logic                   reversing;
   logic                   search_done;
   logic                   reverse_done;
+  logic [3:0]             vertex_pending;
+  logic [3:0]             edge_pending;
 
   assign searching = phase == PHASE_SEARCH;
   assign reversing = phase == PHASE_REVERSE;
-  assign idle = phase == PHASE_IDLE;
+  // a lane is idle once its last TOGGLE is back, so that a start always finds the vertex port free
+  assign idle = phase == PHASE_IDLE && vertex_pending == '0;
 
   // graph stage
   logic                   graph_valid;
@@ -113,33 +124,42 @@ module ufd_peel_lane
   assign flip_carry = edge_time && !final_slide && edge_age == 6'd16;
   assign flip_index = flip_carry ? QUBIT_BITS'(edge_check) : edge_qubit;
 
-  // result register
+  // vertex result register
   logic                    result_valid;
   logic [1:0]              result_kind;
   logic [PAYLOAD_BITS-1:0] result_payload;
   logic                    result_flag;
   logic                    result_defect;
   logic [2:0]              result_rank;
-  logic [1:0]              result_state;
   logic [VERTEX_BITS-1:0]  result_vertex;
   logic [2:0]              result_dir;
-  logic                    result_boundary;
   logic [2:0]              result_slot;
   logic [1:0]              result_flip;
   logic [QUBIT_BITS-1:0]   result_index;
-  logic                    result_eread;
   logic                    result_visit;
   logic                    result_read;
 
   assign result_vertex = result_payload[12:0];
   assign result_dir = result_payload[15:13];
-  assign result_boundary = result_payload[16];
   assign result_index = result_payload[8:0];
   assign result_flip = result_payload[10:9];
   assign result_slot = result_payload[13:11];
-  assign result_eread = result_valid && result_kind == KIND_EREAD;
   assign result_visit = result_valid && result_kind == KIND_VISIT;
   assign result_read = result_valid && result_kind == KIND_READ;
+
+  // edge result register
+  logic                    edge_result_valid;
+  logic [PAYLOAD_BITS-1:0] edge_result_payload;
+  logic [1:0]              edge_result_state;
+  logic [VERTEX_BITS-1:0]  edge_result_vertex;
+  logic [2:0]              edge_result_dir;
+  logic                    edge_result_boundary;
+  logic                    edge_result_full;
+
+  assign edge_result_vertex = edge_result_payload[12:0];
+  assign edge_result_dir = edge_result_payload[15:13];
+  assign edge_result_boundary = edge_result_payload[16];
+  assign edge_result_full = edge_result_valid && edge_result_state == EDGE_FULL;
 
   // boundary edge
   logic                   boundary_found;
@@ -149,7 +169,7 @@ module ufd_peel_lane
 
   // forest store
   logic [INDEX_BITS-1:0] tail;
-  logic [INDEX_BITS-1:0] tail_last;
+  logic [INDEX_BITS-1:0] defect_last;
   logic [INDEX_BITS-1:0] head;
   logic [13:0]           reserved;
   logic                  cache_valid;
@@ -193,48 +213,61 @@ module ufd_peel_lane
   end
 
   // staged requests
-  logic [1:0]             staged_count;
-  logic                   staged_write;
-  logic                   staged_read;
+  logic [STAGED_BITS:0]   staged_count;
+  logic [STAGED_BITS-1:0] staged_write;
+  logic [STAGED_BITS-1:0] staged_read;
   logic                   staged_space;
   logic                   staged_push;
   logic                   staged_pop;
-  logic [ADDR_BITS-1:0]   staged_addr [2];
-  logic [VERTEX_BITS-1:0] staged_vertex [2];
-  logic [2:0]             staged_dir [2];
-  logic                   staged_boundary [2];
-  logic [1:0]             staged_flip [2];
-  logic [QUBIT_BITS-1:0]  staged_index [2];
+  logic [ADDR_BITS-1:0]   staged_addr [STAGED_DEPTH];
+  logic [VERTEX_BITS-1:0] staged_vertex [STAGED_DEPTH];
+  logic [2:0]             staged_dir [STAGED_DEPTH];
+  logic                   staged_boundary [STAGED_DEPTH];
+  logic [1:0]             staged_flip [STAGED_DEPTH];
+  logic [QUBIT_BITS-1:0]  staged_index [STAGED_DEPTH];
   logic [ADDR_BITS-1:0]   head_addr;
   logic [VERTEX_BITS-1:0] head_vertex;
 
-  assign staged_space = staged_count != 2'd2;
+  assign staged_space = staged_count != (STAGED_BITS+1)'(STAGED_DEPTH);
   assign head_addr = staged_addr[staged_read];
   assign head_vertex = staged_vertex[staged_read];
 
   // neighbour scan and reverse stream
-  logic [3:0] credit;
-  logic       credit_ok;
-  logic       graph_use;
-  logic       graph_step;
-  logic       graph_last;
-  logic       graph_load;
-
-  logic       edge_wanted;
+  logic [VISIT_BITS:0] credit;
+  logic                credit_ok;
+  logic                graph_use;
+  logic                graph_step;
+  logic                graph_last;
+  logic                graph_load;
+  logic                graph_free;
+  logic                graph_bypass;
+  logic                record_direct;
+  logic                edge_wanted;
+  logic [2:0]          first_dir;
+  logic [2:0]          next_dir;
 
   // only the first full boundary edge counts, so later ones are not read
-  assign edge_wanted = edge_exists && graph_dir != graph_tree_dir && !(edge_boundary && boundary_found);
+  assign edge_wanted = edge_exists && !(edge_boundary && boundary_found);
   assign graph_use = graph_valid && (reversing || edge_wanted);
-  assign credit_ok = credit < 4'd8;
+  assign credit_ok = credit < (VISIT_BITS+1)'(VISIT_DEPTH);
   assign staged_push = graph_use && staged_space && credit_ok;
   assign graph_step = graph_valid && (!graph_use || staged_push);
-  assign graph_last = reversing || graph_dir == DIR_FUTURE;
-  assign graph_load = record_ready && (!graph_valid || (graph_step && graph_last));
+  assign graph_free = !graph_valid || (graph_step && graph_last);
+  assign graph_load = record_ready && graph_free;
+
+  // a record appended while the scan waits for it goes straight to the graph stage
+  assign record_direct = searching && append_valid && head == tail;
+  assign graph_bypass = record_direct && graph_free;
+
+  // the scan passes over the tree edge without spending a cycle on it
+  assign first_dir = (record_direct ? result_dir : fetch_record[15:13]) == DIR_NW ? DIR_NE : DIR_NW;
+  assign next_dir = graph_dir + (graph_dir + 3'd1 == graph_tree_dir ? 3'd2 : 3'd1);
+  assign graph_last = reversing || graph_dir == DIR_FUTURE || (graph_dir == DIR_PAST && graph_tree_dir == DIR_FUTURE);
 
   always_ff @(posedge clk) begin
     if (rst || start)
       graph_valid <= 1'b0;
-    else if (graph_load)
+    else if (graph_load || graph_bypass)
       graph_valid <= 1'b1;
     else if (graph_step && graph_last)
       graph_valid <= 1'b0;
@@ -248,22 +281,24 @@ module ufd_peel_lane
   always_ff @(posedge clk) begin
     if (rst || start)
       head <= '0;
-    else if (graph_load)
+    else if (graph_load || graph_bypass)
       head <= head_step;
     else if (searching && search_done)
-      head <= tail_last;
+      head <= defect_last;
   end
 
   // visit queue
-  logic [2:0]             visit_write;
-  logic [2:0]             visit_read;
-  logic [3:0]             visit_count;
+  logic [VISIT_BITS-1:0]  visit_write;
+  logic [VISIT_BITS-1:0]  visit_read;
+  logic [VISIT_BITS:0]    visit_count;
+  logic                   visit_found;
   logic                   visit_push;
   logic                   visit_pop;
   logic [VERTEX_BITS-1:0] visit_vertex [VISIT_DEPTH];
   logic [2:0]             visit_dir [VISIT_DEPTH];
 
-  assign visit_push = result_eread && result_state == EDGE_FULL && !result_boundary;
+  assign visit_found = edge_result_full && !edge_result_boundary;
+  assign visit_push = visit_found && !(visit_count == '0 && visit_pop);
 
   for (genvar entry = 0; entry < VISIT_DEPTH; entry++) begin : g_visit
     logic                   entry_clock;
@@ -272,14 +307,14 @@ module ufd_peel_lane
 
     ufd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (visit_push && visit_write == 3'(entry)),
+      .enable      (visit_push && visit_write == VISIT_BITS'(entry)),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_vertex <= result_vertex;
-      entry_dir <= result_dir;
+      entry_vertex <= edge_result_vertex;
+      entry_dir <= edge_result_dir;
     end
 
     assign visit_vertex[entry] = entry_vertex;
@@ -294,10 +329,10 @@ module ufd_peel_lane
     end else begin
       if (visit_push)
         visit_write <= visit_write + 1'b1;
-      if (visit_pop)
+      if (visit_pop && visit_count != '0)
         visit_read <= visit_read + 1'b1;
-      if (visit_push != visit_pop)
-        visit_count <= visit_count + (visit_push ? 4'd1 : '1);
+      if (visit_push != (visit_pop && visit_count != '0))
+        visit_count <= visit_count + (visit_push ? (VISIT_BITS+1)'(1) : '1);
     end
   end
 
@@ -306,7 +341,7 @@ module ufd_peel_lane
   logic eread_retired;
 
   assign eread_issue = staged_push && searching;
-  assign eread_retired = result_eread && !visit_push;
+  assign eread_retired = edge_result_valid && !visit_found;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -317,7 +352,7 @@ module ufd_peel_lane
         3'b010: credit <= credit - 1'b1;
         3'b001: credit <= credit - 1'b1;
         3'b111: credit <= credit - 1'b1;
-        3'b011: credit <= credit - 4'd2;
+        3'b011: credit <= credit - (VISIT_BITS+1)'(2);
         default: ;
       endcase
     end
@@ -363,12 +398,11 @@ module ufd_peel_lane
     end
   end
 
-  // request selection
-  logic                    request_free;
+  // vertex request selection
+  logic                    vertex_free;
   logic                    capacity_ok;
   logic                    issue_start;
   logic                    issue_visit;
-  logic                    issue_eread;
   logic                    issue_toggle;
   logic                    issue_read;
   logic                    issue_residue;
@@ -379,76 +413,95 @@ module ufd_peel_lane
   logic [VERTEX_BITS-1:0]  visit_head_vertex;
   logic [2:0]              visit_head_dir;
 
-  assign visit_head_vertex = visit_vertex[visit_read];
-  assign visit_head_dir = visit_dir[visit_read];
+  // an empty visit queue passes a full edge's vertex straight to the address register
+  assign visit_head_vertex = visit_count != '0 ? visit_vertex[visit_read] : edge_result_vertex;
+  assign visit_head_dir = visit_count != '0 ? visit_dir[visit_read] : edge_result_dir;
 
-  assign request_free = !req_valid || req_grant;
+  assign vertex_free = !vertex_req_valid || vertex_req_grant;
   assign capacity_ok = reserved[13:11] < segments;
   assign issue_start = idle && start;
-  assign issue_visit = searching && visit_count != '0 && capacity_ok;
-  assign issue_eread = searching && !issue_visit && staged_count != '0;
+  assign issue_visit = searching && (visit_count != '0 || visit_found) && capacity_ok;
   assign issue_toggle = reversing && toggle_any;
   assign issue_read = reversing && !toggle_any && staged_count != '0 && !hazard && free_any;
   assign issue_residue = phase == PHASE_RESIDUE && step == STEP_READ;
-  assign issue_any = issue_start || issue_visit || issue_eread || issue_toggle || issue_read || issue_residue;
-  assign load = request_free && issue_any;
+  assign issue_any = issue_start || issue_visit || issue_toggle || issue_read || issue_residue;
+  assign load = vertex_free && issue_any;
 
-  assign visit_pop = request_free && issue_visit;
-  assign staged_pop = request_free && (issue_eread || issue_read);
+  assign visit_pop = vertex_free && issue_visit;
 
   assign waiting = searching && visit_count != '0 && !capacity_ok;
 
-  // address register
+  // vertex address register
   always_ff @(posedge clk) begin
     if (rst)
-      req_valid <= 1'b0;
-    else if (request_free)
-      req_valid <= load;
+      vertex_req_valid <= 1'b0;
+    else if (vertex_free)
+      vertex_req_valid <= load;
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       if (issue_start) begin
-        req_op <= OP_VISIT;
-        req_addr <= ADDR_BITS'(start_vertex);
-        req_data <= DATA_BITS'(DIR_NONE);
+        vertex_req_op <= OP_VISIT;
+        vertex_req_addr <= ADDR_BITS'(start_vertex);
+        vertex_req_data <= DATA_BITS'(DIR_NONE);
         tag_kind <= KIND_VISIT;
         tag_payload <= {1'b0, DIR_NONE, start_vertex};
       end else if (issue_visit) begin
-        req_op <= OP_VISIT;
-        req_addr <= ADDR_BITS'(visit_head_vertex);
-        req_data <= DATA_BITS'(visit_head_dir);
+        vertex_req_op <= OP_VISIT;
+        vertex_req_addr <= ADDR_BITS'(visit_head_vertex);
+        vertex_req_data <= DATA_BITS'(visit_head_dir);
         tag_kind <= KIND_VISIT;
         tag_payload <= {1'b0, visit_head_dir, visit_head_vertex};
-      end else if (issue_eread) begin
-        req_op <= OP_EREAD;
-        req_addr <= head_addr;
-        req_data <= '0;
-        tag_kind <= KIND_EREAD;
-        tag_payload <= {staged_boundary[staged_read], staged_dir[staged_read], head_vertex};
       end else if (issue_toggle) begin
-        req_op <= OP_TOGGLE;
-        req_addr <= ADDR_BITS'(slot_parent[toggle_slot]);
-        req_data <= '0;
+        vertex_req_op <= OP_TOGGLE;
+        vertex_req_addr <= ADDR_BITS'(slot_parent[toggle_slot]);
+        vertex_req_data <= '0;
         tag_kind <= KIND_TOGGLE;
         tag_payload <= '0;
       end else if (issue_read) begin
-        req_op <= OP_READ;
-        req_addr <= head_addr;
-        req_data <= '0;
+        vertex_req_op <= OP_READ;
+        vertex_req_addr <= head_addr;
+        vertex_req_data <= '0;
         tag_kind <= KIND_READ;
         tag_payload <= {3'd0, free_slot, staged_flip[staged_read], staged_index[staged_read]};
       end else begin
-        req_op <= OP_READ;
-        req_addr <= ADDR_BITS'(graph_vertex);
-        req_data <= '0;
+        vertex_req_op <= OP_READ;
+        vertex_req_addr <= ADDR_BITS'(graph_vertex);
+        vertex_req_data <= '0;
         tag_kind <= KIND_READ;
         tag_payload <= '0;
       end
     end
   end
 
-  // hop delay line
+  // edge address register
+  logic                    edge_free;
+  logic                    issue_eread;
+  logic                    edge_load;
+  logic [PAYLOAD_BITS-1:0] edge_tag;
+
+  assign edge_free = !edge_req_valid || edge_req_grant;
+  assign issue_eread = searching && staged_count != '0;
+  assign edge_load = edge_free && issue_eread;
+
+  assign staged_pop = edge_load || (vertex_free && issue_read);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      edge_req_valid <= 1'b0;
+    else if (edge_free)
+      edge_req_valid <= issue_eread;
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_load) begin
+      edge_req_addr <= head_addr;
+      edge_tag <= {staged_boundary[staged_read], staged_dir[staged_read], head_vertex};
+    end
+  end
+
+  // vertex hop delay line
   logic [DELAY-1:0]        line_valid;
   logic [1:0]              line_kind [DELAY];
   logic [PAYLOAD_BITS-1:0] line_payload [DELAY];
@@ -457,7 +510,7 @@ module ufd_peel_lane
     if (rst)
       line_valid <= '0;
     else
-      line_valid <= {line_valid[DELAY-2:0], req_valid && req_grant};
+      line_valid <= {line_valid[DELAY-2:0], vertex_req_valid && vertex_req_grant};
   end
 
   always_ff @(posedge clk) begin
@@ -476,25 +529,62 @@ module ufd_peel_lane
       result_valid <= line_valid[DELAY-1];
   end
 
-  assert property (@(posedge clk) disable iff (rst) resp_valid == line_valid[DELAY-1]);
+  assert property (@(posedge clk) disable iff (rst) vertex_resp_valid == line_valid[DELAY-1]);
 
   always_ff @(posedge clk) begin
     result_kind <= line_kind[DELAY-1];
     result_payload <= line_payload[DELAY-1];
-    result_flag <= resp_data[RESP_FLAG];
-    result_defect <= resp_data[REC_DEFECT];
-    result_rank <= resp_data[REC_RANK_LSB +: 3];
-    result_state <= resp_data[1:0];
+    result_flag <= vertex_resp_data[RESP_FLAG];
+    result_defect <= vertex_resp_data[REC_DEFECT];
+    result_rank <= vertex_resp_data[REC_RANK_LSB +: 3];
   end
 
-  // accesses in flight
-  logic [3:0] pending;
+  // edge hop delay line
+  logic [DELAY-1:0]        edge_line_valid;
+  logic [PAYLOAD_BITS-1:0] edge_line_payload [DELAY];
 
   always_ff @(posedge clk) begin
     if (rst)
-      pending <= '0;
+      edge_line_valid <= '0;
+    else
+      edge_line_valid <= {edge_line_valid[DELAY-2:0], edge_req_valid && edge_req_grant};
+  end
+
+  always_ff @(posedge clk) begin
+    edge_line_payload[0] <= edge_tag;
+    for (int stage = 1; stage < DELAY; stage++) begin
+      edge_line_payload[stage] <= edge_line_payload[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      edge_result_valid <= 1'b0;
+    else
+      edge_result_valid <= edge_line_valid[DELAY-1];
+  end
+
+  assert property (@(posedge clk) disable iff (rst) edge_resp_valid == edge_line_valid[DELAY-1]);
+
+  always_ff @(posedge clk) begin
+    edge_result_payload <= edge_line_payload[DELAY-1];
+    edge_result_state <= edge_resp_data[1:0];
+  end
+
+  // accesses in flight
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      vertex_pending <= '0;
     else if (load != result_valid)
-      pending <= pending + (result_valid ? '1 : 4'd1);
+      vertex_pending <= vertex_pending + (result_valid ? '1 : 4'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      edge_pending <= '0;
+    else if (edge_load != edge_result_valid)
+      edge_pending <= edge_pending + (edge_result_valid ? '1 : 4'd1);
   end
 
   // staged request queue
@@ -505,9 +595,9 @@ module ufd_peel_lane
       staged_count <= '0;
     end else begin
       if (staged_push)
-        staged_write <= !staged_write;
+        staged_write <= staged_write + 1'b1;
       if (staged_pop)
-        staged_read <= !staged_read;
+        staged_read <= staged_read + 1'b1;
       if (staged_push && !staged_pop)
         staged_count <= staged_count + 1'b1;
       else if (staged_pop && !staged_push)
@@ -531,18 +621,18 @@ module ufd_peel_lane
     if (graph_load) begin
       graph_vertex <= fetch_record[12:0];
       graph_tree_dir <= fetch_record[15:13];
-      graph_dir <= searching ? DIR_NW : fetch_record[15:13];
+      graph_dir <= searching ? first_dir : fetch_record[15:13];
+    end else if (graph_bypass) begin
+      graph_vertex <= result_vertex;
+      graph_tree_dir <= result_dir;
+      graph_dir <= first_dir;
     end else if (graph_valid && graph_step && !graph_last) begin
-      graph_dir <= graph_dir + 1'b1;
+      graph_dir <= next_dir;
     end else if (phase == PHASE_REVERSE && reverse_done) begin
-      graph_vertex <= root;
+      graph_vertex <= boundary_vertex;
+      graph_dir <= boundary_dir;
     end else if (phase == PHASE_RESIDUE && step == STEP_WAIT && result_read) begin
-      if (step_root) begin
-        graph_vertex <= boundary_vertex;
-        graph_dir <= boundary_dir;
-      end else begin
-        graph_dir <= result_rank;
-      end
+      graph_dir <= result_rank;
     end else if (phase == PHASE_RESIDUE && step == STEP_FLIP && !edge_boundary) begin
       graph_vertex <= edge_neighbour;
     end
@@ -573,13 +663,13 @@ module ufd_peel_lane
       slot_toggle <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS_IN_FLIGHT; slot++) begin
-        if (request_free && issue_read && free_slot == 3'(slot))
+        if (vertex_free && issue_read && free_slot == 3'(slot))
           slot_wait[slot] <= 1'b1;
         else if (result_read && reversing && result_slot == 3'(slot))
           slot_wait[slot] <= 1'b0;
         if (result_read && reversing && result_slot == 3'(slot))
           slot_toggle[slot] <= result_defect;
-        else if (request_free && issue_toggle && toggle_slot == 3'(slot))
+        else if (vertex_free && issue_toggle && toggle_slot == 3'(slot))
           slot_toggle[slot] <= 1'b0;
       end
     end
@@ -593,11 +683,12 @@ module ufd_peel_lane
       tail <= tail + 1'b1;
   end
 
+  // records after the last defect have no defect below them, so the reverse starts at that record
   always_ff @(posedge clk) begin
     if (rst || start)
-      tail_last <= '1;
-    else if (append_valid)
-      tail_last <= tail;
+      defect_last <= '0;
+    else if (append_valid && result_defect)
+      defect_last <= tail;
   end
 
   logic visit_failed;
@@ -614,7 +705,7 @@ module ufd_peel_lane
   end
 
   // boundary vertex
-  assign boundary_take = result_eread && result_state == EDGE_FULL && result_boundary && !boundary_found;
+  assign boundary_take = edge_result_full && edge_result_boundary && !boundary_found;
 
   always_ff @(posedge clk) begin
     if (rst || start)
@@ -625,16 +716,30 @@ module ufd_peel_lane
 
   always_ff @(posedge clk) begin
     if (boundary_take) begin
-      boundary_vertex <= result_vertex;
-      boundary_dir <= result_dir;
+      boundary_vertex <= edge_result_vertex;
+      boundary_dir <= edge_result_dir;
     end
   end
+
+  // the root keeps a defect after the reverse when the cluster holds an odd number of defects,
+  // so the parity returned by the VISITs replaces a READ of the root
+  logic defect_parity;
+  logic residue_walk;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      defect_parity <= 1'b0;
+    else if (append_valid)
+      defect_parity <= defect_parity ^ result_defect;
+  end
+
+  assign residue_walk = defect_parity && boundary_found;
 
   // phase ends
   logic queues_empty;
 
   assign queues_empty = !graph_valid && staged_count == '0 && visit_count == '0;
-  assign search_done = head == tail && queues_empty && pending == '0;
+  assign search_done = head == tail && queues_empty && vertex_pending == '0 && edge_pending == '0;
   assign reverse_done = head == '0 && queues_empty && slot_busy == '0;
 
   always_ff @(posedge clk) begin
@@ -646,7 +751,6 @@ module ufd_peel_lane
     if (rst) begin
       phase <= PHASE_IDLE;
       step <= STEP_READ;
-      step_root <= 1'b0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
@@ -660,25 +764,22 @@ module ufd_peel_lane
             phase <= PHASE_REVERSE;
         end
         PHASE_REVERSE: begin
-          if (reverse_done) begin
+          if (reverse_done && residue_walk) begin
             phase <= PHASE_RESIDUE;
-            step <= STEP_READ;
-            step_root <= 1'b1;
+            step <= STEP_FLIP;
+          end else if (reverse_done) begin
+            phase <= PHASE_IDLE;
           end
         end
         default: begin
           case (step)
             STEP_READ: begin
-              if (request_free)
+              if (vertex_free)
                 step <= STEP_WAIT;
             end
             STEP_WAIT: begin
-              if (result_read && step_root && !(result_defect && boundary_found))
-                phase <= PHASE_IDLE;
-              else if (result_read)
-                step <= STEP_FLIP;
               if (result_read)
-                step_root <= 1'b0;
+                step <= STEP_FLIP;
             end
             STEP_FLIP: begin
               step <= STEP_NEXT;
@@ -698,17 +799,21 @@ module ufd_peel_lane
   // flip and carry ports
   logic reverse_flip;
   logic residue_flip;
+  logic residue_error;
 
   assign reverse_flip = result_read && reversing && result_defect;
   assign residue_flip = phase == PHASE_RESIDUE && step == STEP_FLIP;
+  assign residue_error = reversing && reverse_done && defect_parity && !boundary_found;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flip_valid <= 1'b0;
       carry_valid <= 1'b0;
+      peel_error <= 1'b0;
     end else begin
       flip_valid <= (reverse_flip && result_flip[0]) || (residue_flip && flip_space);
       carry_valid <= (reverse_flip && result_flip[1]) || (residue_flip && flip_carry);
+      peel_error <= residue_error;
     end
   end
 

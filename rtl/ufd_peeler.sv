@@ -14,18 +14,19 @@ module ufd_peeler
   output logic                                 cand_ready,
   input  logic                                 cand_done,
 
-  output logic [LANES:0]                       req_valid,
-  output logic [(LANES+1)*OP_BITS-1:0]         req_op,
-  output logic [(LANES+1)*ADDR_BITS-1:0]       req_addr,
-  output logic [(LANES+1)*DATA_BITS-1:0]       req_data,
-  input  logic [LANES:0]                       req_grant,
-  input  logic [LANES:0]                       resp_valid,
-  input  logic [(LANES+1)*RESP_BITS-1:0]       resp_data,
+  output logic [2*LANES:0]                     req_valid,
+  output logic [(2*LANES+1)*OP_BITS-1:0]       req_op,
+  output logic [(2*LANES+1)*ADDR_BITS-1:0]     req_addr,
+  output logic [(2*LANES+1)*DATA_BITS-1:0]     req_data,
+  input  logic [2*LANES:0]                     req_grant,
+  input  logic [2*LANES:0]                     resp_valid,
+  input  logic [(2*LANES+1)*RESP_BITS-1:0]     resp_data,
 
   output logic [LANES-1:0]                     flip_valid,
   output logic [LANES*QUBIT_BITS-1:0]          flip_qubit,
   output logic [LANES-1:0]                     carry_valid,
-  output logic [LANES*CHECK_BITS-1:0]          carry_check
+  output logic [LANES*CHECK_BITS-1:0]          carry_check,
+  output logic                                 peel_error
 );
 
   localparam int SLOTS_PER_WORD = 8;
@@ -143,10 +144,19 @@ module ufd_peeler
   end
 
   // lanes
+  // requester port 0 is the dispatcher's, and lane n has port 2n + 1 for the vertex banks and 2n + 2 for the edge banks
+  logic [LANES-1:0] lane_error;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int VERTEX_PORT = 2 * lane + 1;
+    localparam int EDGE_PORT = 2 * lane + 2;
+
     logic       borrows;
     logic [2:0] segments;
     logic [1:0] fetch_store;
+
+    assign req_op[EDGE_PORT*OP_BITS +: OP_BITS] = OP_EREAD;
+    assign req_data[EDGE_PORT*DATA_BITS +: DATA_BITS] = '0;
 
     assign borrows = lend_active && lend_lane == 2'(lane);
     assign segments = borrows ? lend_segments : 3'd1;
@@ -154,34 +164,59 @@ module ufd_peeler
     assign fetch_record[lane] = store_record[fetch_store];
 
     ufd_peel_lane u_lane (
-      .clk           (clk),
-      .rst           (rst),
-      .scan_en       (scan_en),
-      .base_slot     (window_base),
-      .final_slide   (window_final),
-      .start         (lane_start[lane]),
-      .start_vertex  (start_vertex),
-      .segments      (segments),
-      .idle          (lane_idle[lane]),
-      .waiting       (lane_waiting[lane]),
-      .req_valid     (req_valid[lane+1]),
-      .req_op        (req_op[(lane+1)*OP_BITS +: OP_BITS]),
-      .req_addr      (req_addr[(lane+1)*ADDR_BITS +: ADDR_BITS]),
-      .req_data      (req_data[(lane+1)*DATA_BITS +: DATA_BITS]),
-      .req_grant     (req_grant[lane+1]),
-      .resp_valid    (resp_valid[lane+1]),
-      .resp_data     (resp_data[(lane+1)*RESP_BITS +: RESP_BITS]),
-      .flip_valid    (flip_valid[lane]),
-      .flip_qubit    (flip_qubit[lane*QUBIT_BITS +: QUBIT_BITS]),
-      .carry_valid   (carry_valid[lane]),
-      .carry_check   (carry_check[lane*CHECK_BITS +: CHECK_BITS]),
-      .append_valid  (append_valid[lane]),
-      .append_index  (append_index[lane]),
-      .append_record (append_record[lane]),
-      .fetch_read    (fetch_read[lane]),
-      .fetch_index   (fetch_index[lane]),
-      .fetch_record  (fetch_record[lane])
+      .clk               (clk),
+      .rst               (rst),
+      .scan_en           (scan_en),
+      .base_slot         (window_base),
+      .final_slide       (window_final),
+      .start             (lane_start[lane]),
+      .start_vertex      (start_vertex),
+      .segments          (segments),
+      .idle              (lane_idle[lane]),
+      .waiting           (lane_waiting[lane]),
+      .vertex_req_valid  (req_valid[VERTEX_PORT]),
+      .vertex_req_op     (req_op[VERTEX_PORT*OP_BITS +: OP_BITS]),
+      .vertex_req_addr   (req_addr[VERTEX_PORT*ADDR_BITS +: ADDR_BITS]),
+      .vertex_req_data   (req_data[VERTEX_PORT*DATA_BITS +: DATA_BITS]),
+      .vertex_req_grant  (req_grant[VERTEX_PORT]),
+      .vertex_resp_valid (resp_valid[VERTEX_PORT]),
+      .vertex_resp_data  (resp_data[VERTEX_PORT*RESP_BITS +: RESP_BITS]),
+      .edge_req_valid    (req_valid[EDGE_PORT]),
+      .edge_req_addr     (req_addr[EDGE_PORT*ADDR_BITS +: ADDR_BITS]),
+      .edge_req_grant    (req_grant[EDGE_PORT]),
+      .edge_resp_valid   (resp_valid[EDGE_PORT]),
+      .edge_resp_data    (resp_data[EDGE_PORT*RESP_BITS +: RESP_BITS]),
+      .flip_valid        (flip_valid[lane]),
+      .flip_qubit        (flip_qubit[lane*QUBIT_BITS +: QUBIT_BITS]),
+      .carry_valid       (carry_valid[lane]),
+      .carry_check       (carry_check[lane*CHECK_BITS +: CHECK_BITS]),
+      .peel_error        (lane_error[lane]),
+      .append_valid      (append_valid[lane]),
+      .append_index      (append_index[lane]),
+      .append_record     (append_record[lane]),
+      .fetch_read        (fetch_read[lane]),
+      .fetch_index       (fetch_index[lane]),
+      .fetch_record      (fetch_record[lane])
     );
+  end
+
+  // peel errors
+  // an error waits in a flag while a lower lane's error is passed on, so that each one gives a pulse
+  logic [LANES-1:0] error_pending;
+  logic [LANES-1:0] error_next;
+  logic [LANES-1:0] error_pick;
+
+  assign error_next = error_pending | lane_error;
+  assign error_pick = error_next & ~(error_next - 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_pending <= '0;
+      peel_error <= 1'b0;
+    end else begin
+      error_pending <= error_next & ~error_pick;
+      peel_error <= error_next != '0;
+    end
   end
 
   // store port of the lane that borrows

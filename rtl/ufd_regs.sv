@@ -27,6 +27,8 @@ module ufd_regs
   input  logic [5:0]         grow_rounds,
   input  logic               grow_cap,
   input  logic               overflow_event,
+  input  logic               pass_sweep,
+  input  logic               peel_error,
   input  logic [3:0]         hop_max [ENGINES],
   input  logic [7:0]         hop_banks [ENGINES]
 );
@@ -124,6 +126,7 @@ module ufd_regs
         read_data[0] = slide_busy;
         read_data[3:1] = phase;
         read_data[4] = flush_busy;
+        read_data[5] = pass_sweep;
         read_data[14:8] = rounds_held;
       end
       ADDR_ERRORS: begin
@@ -191,7 +194,7 @@ module ufd_regs
   end
 
   // error flags, a set wins over a clear
-  assign errors_set = {1'b0, grow_cap, seq_error};
+  assign errors_set = {peel_error, grow_cap, seq_error};
   assign errors_clear = (write && req_addr == ADDR_ERRORS) ? req_wdata[2:0] : 3'd0;
 
   always_ff @(posedge clk) begin
