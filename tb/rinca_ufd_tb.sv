@@ -1578,6 +1578,15 @@ module rinca_ufd_tb;
       abandon_stream();
     end
 
+    // each engine alone decodes a window, so a mask bit that never reaches its engine hangs
+    for (int engine = 1; engine < ENGINES; engine++) begin
+      core_reset();
+      wait_pclk(6);
+      write_register(ADDRESS_CTRL, {16'h0, 8'(1 << engine), 8'h01});
+      play_prefix(WINDOW, 400000);
+      abandon_stream();
+    end
+
     write_register(ADDRESS_CTRL, 32'h0000_0001);
     expect_register("an all-zero engine mask reads zero", ADDRESS_CTRL, 32'h0000_0001);
     write_register(ADDRESS_CTRL, 32'h0000_FF01);
