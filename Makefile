@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 export TMPDIR := /tmp
 
-.PHONY: all ci check-vectors function early floorplan-check model model-faults vectors signoff
+.PHONY: all ci check-vectors function early model model-faults vectors signoff
 
 all: place
 
@@ -13,7 +13,7 @@ include flow/flow.mk
 include model/murphi/murphi.mk
 
 # what CI runs at every landing
-ci: check-vectors function place_global early floorplan-check
+ci: check-vectors function place early floorplan-check
 
 check-vectors:
 	python3 model/gen_vectors.py --check
@@ -21,8 +21,8 @@ check-vectors:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-early: $(BUILD)/place_global.odb
-	signoff run $(CONFIG) --early $(BUILD)/place_global.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
+early: $(BUILD)/placed.odb
+	signoff run $(CONFIG) --early $(BUILD)/placed.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # protocol models, outside CI
 model: murphi
