@@ -567,3 +567,41 @@ stages, not the distance.
 The feedthrough's two stations are the only registers of the bus. The wire
 between them crosses the die's full width, about 310 um, which with repeaters
 takes about 250 ps at the slow corner, well inside one period.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, at 48% utilization,
+counted as standard-cell area plus macro area over core area at the
+floorplan. The floorplan script computes it from the synthesized netlist. At
+ENGINES = 4 the netlist holds 13,004 um2 of standard cells and 15,641 um2 of
+macros, which gives a core of 345.33 x 172.80 um and a die of 349.65 x
+177.12 um (first placement run, R1 in the run records). The outline is fixed
+at RTL freeze.
+
+The macros stand in a north row and a south row, with a band between them
+for the feedthrough (28 um of M6: 265 wires at 0.064 um pitch, with the
+router at 75% capacity there and the M6 straps taking one track in seven):
+
+================================ ============================================================
+macros                           place
+================================ ============================================================
+forest stores (4)                north row, two at each end, beside the correction pins
+vertex banks (8)                 north and south rows, four west and four east of the centre
+edge banks (4)                   north row, centre
+frontier lists (2)               south row, centre, under the edge banks
+ring buffer                      south row, west, beside the syndrome pins
+================================ ============================================================
+
+Macros stand back to back in pairs, orientation R0 and MY, so that each pin
+edge faces a standard-cell channel of at least 15 um (20 um at the ring
+buffer). The script places them by query of master and unit name, at
+positions computed from the core and the band. Feedthrough pins sit at the
+band's height on the west and east edges, the correction pins on the north
+edge, and the syndrome, APB, clock, reset and test pins on the south edge.
+
+Signals route on M2 to M7. M8 and M9 carry power only, and the block's supply
+pins are its M9 straps. The SRAM clock pins are to get an earlier tap of the
+register clock tree, about 40 ps ahead of the flops that launch their
+inputs, which buys the 50 ps of hold the SRAM inputs need. The clock tree is
+not built yet.
