@@ -164,6 +164,11 @@ bit    name        set when
 It follows the registers through a synchronizer, two to three ``pclk`` cycles
 later.
 
+OVERFLOWS counts grow passes in which an append to the ping list was
+dropped. Which vertices reach a list first depends on the engine timing, so
+when a list comes within a few entries of full the count can differ between
+engine counts; the flip masks never do.
+
 HOP is measured by the engines: for every request granted in the cycle it was
 issued, the number of cycles from the engine's address register to its result
 register. Bits 15:8 have a bit set for each vertex bank that such a request

@@ -605,3 +605,35 @@ pins are its M9 straps. The SRAM clock pins are to get an earlier tap of the
 register clock tree, about 40 ps ahead of the flops that launch their
 inputs, which buys the 50 ps of hold the SRAM inputs need. The clock tree is
 not built yet.
+
+Verification
+------------
+
+The reference model (model chapter) computes the decoding function and writes
+the vectors in ``tests/cases``. The top-level testbench, written from this
+document and the interface description, compares every flip mask and round
+tag with the model's and checks the registers, handshakes, resets and the
+feedthrough at the ports. Its runs:
+
+===================== ================================================================
+run                   content
+===================== ================================================================
+``test=workload``     saturated uncorrelated 3% stream, masks, ``FIGURE slide_cycles``,
+                      ``hop_cycles`` and ``ft_cycles``
+``test=wrap``         windows across round index 255 to 0
+``test=pheno``        phenomenological noise at 3% density
+``test=engines``      one, two and all engines, and each engine alone
+``test=dense``        a window that overflows the frontier list
+``test=flush``        finite streams and the last flush slide
+``test=directed``     directed windows: growth from both sides of an even cluster,
+                      carried events, boundary rows, three clusters in one round
+``test=backpressure`` correction stalls and syndrome gaps
+``test=seqerr``       round-index jumps, error flags and interrupt
+``test=apb``          every register, unmapped and unaligned addresses
+``test=resets``       each reset alone and both, at their minimum lengths, in every
+                      cycle of an APB transfer, from a random start
+``test=feedthrough``  single-beat pulses and traffic across core resets
+===================== ================================================================
+
+The Murphi models (protocol check chapter) check the bank protocol and the
+bank pipeline. Coverage is not collected yet; it joins CI at RTL freeze.
