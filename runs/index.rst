@@ -24,3 +24,21 @@ Records:
   bench before placement.
 * ``r0_mutants_yosys_read.rst``: the mutant check that could not start, and
   why.
+
+CI rehearsal
+------------
+
+``.ci/run`` ran in a fresh clone of commit 8a025f0 with an empty HOME and
+finished with exit 0 in 31 minutes 39 seconds (8 threads): lock, design,
+bench and mutants passed (mutants 595 s), the flow reached the placed
+database with the same figures as R1 (setup worst slack -343.9 ps, hold
+7.7 ps), ``signoff run --early`` passed lock, placement taps, exceptions,
+constrained and sdc, and the floorplan check printed ``floorplan check:
+clean``, with 15 chains of 1,001 or 1,002 flops on ``clk`` and one of 62 on
+``pclk``.
+
+The floorplan check was also run on a copy of the placed database with the
+ring buffer turned to R180. It exited 1 with::
+
+    FAIL u_ingest.u_ring.u_macro has no keep-out: row ROW_1_1 reaches into its halo
+    FAIL u_ingest.u_ring.u_macro is placed R180
