@@ -98,5 +98,6 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # placement
+set slvt_share 0.32
 set place_density 0.55
 set cell_padding 1
