@@ -10,16 +10,20 @@ and parasitics estimated from placement.
 run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow DRC      cells   area (um2)
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709 30,360
+R2  72213e3   detailed placement, stitched -17.5    -1.9     7.7      not run  not run   108,232 30,458
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
-figure, was not run on R1.
+figure, was not run on R1. A global route of an earlier placed
+database ran (R2 record), but its overflow count was not kept.
 
 Records:
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.
+* ``r2_timing_repair.rst``: timing repair at placement, and the feedthrough
+  band after a global route.
 * ``r0_bench_throughput.rst``: the slide-cycle iterations measured by the
   bench before placement.
 * ``r0_mutants_yosys_read.rst``: the mutant check that could not start, and

@@ -13,21 +13,22 @@ ASAP7 at 900 MHz with the project's own Yosys and OpenROAD flow.
 
 The slice is **not signed off**. The RTL decodes bit for bit like the reference
 model on every bench case, but the slide time misses its target and the design
-has been taken only through detailed placement, where it misses timing.
+has been taken only through detailed placement (WNS -17.5 ps with ideal
+clocks); clock tree, routing and sign-off are still to come.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | placed WNS -343.9 ps, TNS -456.7 ns (open) | run R1, commit bd1c369 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | placed WNS -17.5 ps, TNS -1.9 ns, ideal clocks (no tree or routing yet) | run R2, commit 72213e3 |
 | slide cycles, uncorrelated events at 3% | at most 15,300 | 23,813 (open) | bench `test=workload`, commit bd1c369 |
 | find hop, uncontended, every vertex bank | at most 5 cycles | 5 | bench `test=workload`, commit bd1c369 |
 | feedthrough, west port to east port | at most 3 cycles | 2 | bench `test=workload`, commit bd1c369 |
 | flip masks against the reference model | equal | equal on all 12 bench runs | signoff bench, commit 644d8cd |
 | mutants caught | 26 of 30, 14 of 20 control | passed (26 of 30), 5 survivors listed | signoff mutants, commit 644d8cd |
-| planned size | about 52,000 cells | 107,709 placed cells, taps aside | run R1 |
+| planned size | about 52,000 cells | 108,232 placed cells, taps aside | run R2 |
 | utilization at the floorplan | 48% | 48.00%, core 345.33 x 172.80 um | run R1 |
-| SLVT share | at most 32% of cells | 0% | run R1 |
+| SLVT share | at most 32% of cells | 2.6% | run R2 |
 | static IR drop | 3% a rail | not run | |
 | hold at FF, routed timing, DRC, LVS, power | sign-off | not run | |
 
