@@ -92,7 +92,8 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rinca_ufd_func.sdc"
+      "constraints/rinca_ufd_func.sdc",
+      "constraints/rinca_ufd_crossings.sdc"
     ]
   },
   "goal": {

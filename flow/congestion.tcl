@@ -11,23 +11,19 @@ lassign [[odb::dbStringProperty_find $block feedthrough_band] getValue] x1 y1 x2
 set bottom [expr {round($y1 * $dbu)}]
 set top [expr {round($y2 * $dbu)}]
 
-# horizontal guides across cut lines every 20 um, against the tracks of the band
+# horizontal guides across the middle of tiles of 10 um by a quarter of the band, against their tracks
 set layers {}
+set lowest [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set highest [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL"} {
-    set level [$layer getRoutingLevel]
-    if {$level >= [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel] &&
-        $level <= [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]} {
-      lappend layers $layer
-    }
+  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" &&
+      [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+    lappend layers $layer
   }
 }
-set step [expr {20 * $dbu}]
-set width [[$block getDieArea] xMax]
-set cuts {}
-for {set x [expr {$step / 2}]} {$x < $width} {incr x $step} {
-  lappend cuts $x
-}
+set tile_width [expr {10 * $dbu}]
+set tile_height [expr {($top - $bottom) / 4}]
+set columns [expr {[[$block getDieArea] xMax] / $tile_width}]
 set usage {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -35,46 +31,40 @@ foreach net [$block getNets] {
   }
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
-    if {$layer ni $layers} {
-      continue
-    }
     set box [$guide getBox]
-    if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
+    if {$layer ni $layers || [$box yMax] <= $bottom || [$box yMin] >= $top} {
       continue
     }
-    foreach x $cuts {
-      if {[$box xMin] < $x && $x < [$box xMax]} {
-        dict incr usage "$x [$layer getName]"
+    for {set row 0} {$row < 4} {incr row} {
+      set y [expr {$bottom + $row * $tile_height}]
+      if {[$box yMax] <= $y || [$box yMin] >= $y + $tile_height} {
+        continue
+      }
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$column * $tile_width + $tile_width / 2}]
+        if {[$box xMin] < $x && $x < [$box xMax]} {
+          dict incr usage "[$layer getName] $row $column"
+        }
       }
     }
   }
 }
 
 set report [open $build/congestion.rpt w]
-puts $report [format "feedthrough band from %.2f to %.2f um: nets crossing each cut line, by layer" $y1 $y2]
-puts -nonewline $report [format "%10s" x_um]
-foreach layer $layers {
-  puts -nonewline $report [format "%10s" [$layer getName]]
-}
-puts -nonewline $report [format "\n%10s" tracks]
+puts $report [format "feedthrough band from %.2f to %.2f um, in tiles of 10 by %.2f um" $y1 $y2 [expr {double($tile_height) / $dbu}]]
+puts $report "percent of each layer's tracks that global routing uses, north row first"
 foreach layer $layers {
   set pitch [expr {[$layer hasXYPitch] ? [$layer getPitchY] : [$layer getPitch]}]
-  puts -nonewline $report [format "%10d" [expr {($top - $bottom) / $pitch}]]
-}
-puts $report ""
-foreach x $cuts {
-  puts -nonewline $report [format "%10.1f" [expr {double($x) / $dbu}]]
-  foreach layer $layers {
-    set key "$x [$layer getName]"
-    puts -nonewline $report [format "%10d" [expr {[dict exists $usage $key] ? [dict get $usage $key] : 0}]]
+  set tracks [expr {$tile_height / $pitch}]
+  puts $report "\n[$layer getName], $tracks tracks a tile"
+  for {set row 3} {$row >= 0} {incr row -1} {
+    set line ""
+    for {set column 0} {$column < $columns} {incr column} {
+      set key "[$layer getName] $row $column"
+      set used [expr {[dict exists $usage $key] ? [dict get $usage $key] : 0}]
+      append line [format "%4d" [expr {round(100.0 * $used / $tracks)}]]
+    }
+    puts $report $line
   }
-  puts $report ""
 }
 close $report
-
-# congestion map of the band
-gui::set_heatmap Routing rebuild
-gui::dump_heatmap Routing [file normalize $build/congestion_map.csv]
-save_image -width 1600 -area [list $x1 [expr {$y1 - 20}] $x2 [expr {$y2 + 20}]] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Routing Congestion} true} [file normalize $build/band_congestion.png]

@@ -10,13 +10,13 @@ and parasitics estimated from placement.
 run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow DRC      cells   area (um2)
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709 30,360
-R2  72213e3   detailed placement, stitched -17.5    -1.9     7.7      not run  not run   108,232 30,458
+R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232 30,458
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
-figure, was not run on R1. A global route of an earlier placed
-database ran (R2 record), but its overflow count was not kept.
+figure, was not run on R1. WNS, TNS and hold are the figures after detailed
+placement.
 
 Records:
 

@@ -34,23 +34,24 @@ arbiter into another engine's context registers, were mended by repair_timing
 so it remains the first candidate for an RTL change when the clock tree adds
 skew and routing adds wire.
 
-Feedthrough band
-----------------
+Global route and the feedthrough band
+-------------------------------------
 
-A global route of an earlier placed database of the same RTL (``flow/
-congestion.tcl``, 20:41) counted the nets that cross cut lines every 20 um
-in the 28 um band, against the band's tracks on each horizontal layer::
+``make congestion`` then ran a global route of the R2 database
+(``flow/congestion.tcl``). The router's own report::
 
-    feedthrough band from 55.96 to 83.96 um: nets crossing each cut line, by layer
-          x_um        M2        M4        M6
-        tracks       777       583       437
-          10.0       437       210        61
-         110.0       586       395       225
-         170.0       639       384       232
-         330.0       409       144       151
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1196356        548940           45.88%             0 /  0 /  0
+    M4             1226130        405107           33.04%             0 /  0 /  0
+    M6             1010432        246718           24.42%             0 /  0 /  0
+    M7             1021398          3428            0.34%             0 /  0 /  0
+    Total          7382950       1746326           23.65%             0 /  0 /  0
 
-M6 carries at most 232 nets across any cut line against 437 tracks (53%),
-so the band holds the 265-bit bus with room, as review finding DR-11 asked.
-``band_congestion.png`` is that route's congestion heat map of the band, in
-the tool's default colour scale. The router's overflow count of that run was
-not kept, so no overflow figure is given for it.
+There is no overflow on any layer. The script also writes the share of each
+horizontal layer's tracks that the route guides take in tiles of 10 by 7 um
+across the 28 um band (``congestion.rpt``). On M6, the band's layer, the
+busiest tile row reads 47 to 71% and the others stay below 61%, so the band
+holds the 265-bit bus, as review finding DR-11 asked. The M2 figures above
+100% in a few tiles count pin-access guides and overstate the use.
+``band_congestion.png`` is the congestion heat map of the band from an
+earlier global route of the same RTL, in the tool's default colour scale.

@@ -29,7 +29,7 @@ sdc = ["constraints/rinca_ufd_func.sdc", "constraints/rinca_ufd_crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rinca_ufd_shift.sdc"]
+sdc = ["constraints/rinca_ufd_shift.sdc", "constraints/rinca_ufd_crossings.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -42,3 +42,18 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset ports into their two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req", "reg_ack", "irq_level"]
+reason = "register request and acknowledge levels and the interrupt level, each through ufd_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n_sync"]
+reason = "the core's reset state, synchronized into pclk so that the APB side ends accesses with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata", "reg_rdata", "reg_error"]
+reason = "request fields held while the request level is high, read data and error held while the acknowledge is high"
