@@ -29,6 +29,7 @@ clocks); clock tree, routing and sign-off are still to come.
 | planned size | about 52,000 cells | 108,232 placed cells, taps aside | run R2 |
 | utilization at the floorplan | 48% | 48.00%, core 345.33 x 172.80 um | run R1 |
 | SLVT share | at most 32% of cells | 2.6% | run R2 |
+| global route overflow at placement | none | 0 on every layer; M6 in the feedthrough band at most 71% of tracks a tile | run R2 |
 | static IR drop | 3% a rail | not run | |
 | hold at FF, routed timing, DRC, LVS, power | sign-off | not run | |
 
