@@ -46,3 +46,9 @@ ring buffer turned to R180. It exited 1 with::
 
     FAIL u_ingest.u_ring.u_macro has no keep-out: row ROW_1_1 reaches into its halo
     FAIL u_ingest.u_ring.u_macro is placed R180
+
+A second rehearsal, in a fresh clone of commit 72213e3 (timing repair at
+placement), finished with exit 0 in 39 minutes 20 seconds and reproduced R2
+exactly (setup worst slack -17.5 ps, TNS -1857.9 ps, hold 7.7 ps, 2,972 SLVT
+cells), with lock, design, bench, mutants (584 s), the early run and the
+floorplan check all passing.
