@@ -19,7 +19,7 @@ check-vectors:
 	python3 model/gen_vectors.py --check
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/placed.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
@@ -32,5 +32,21 @@ model-faults: murphi-faults
 vectors:
 	python3 model/gen_vectors.py
 
-signoff: place
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+# the full sign-off run and the project's own checks; a miss of an own check passes only where
+# signoff/pending lists its key
+OWN_CHECKS = scan-shift four-state targets
+
+signoff: $(BUILD)/final.gds views
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  key=$$(echo $$check | tr - _); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "own check $$check: pass"; \
+	  elif grep -q "^$$key " signoff/pending; then \
+	    echo "own check $$check: miss, listed in signoff/pending"; \
+	  else \
+	    echo "own check $$check: miss, not listed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -2,16 +2,21 @@ DESIGN ?= rinca_ufd
 BUILD ?= build/$(DESIGN)
 ENGINES ?= 4
 THREADS ?= 8
+# detailed routing takes half the run, so it gets more threads; results repeat at a fixed count
+ROUTE_THREADS ?= 12
 FLOW_DESIGN_JSON ?= design.json
 FLOW_SDC ?= constraints/rinca_ufd_func.sdc constraints/rinca_ufd_crossings.sdc
 FLOW_RTL ?= $(wildcard rtl/*.sv)
+PYTHON_EXE ?= python3
 
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC="$(FLOW_SDC)" \
   FLOW_DESIGN_JSON=$(FLOW_DESIGN_JSON) ENGINES=$(ENGINES) QT_QPA_PLATFORM=offscreen
-FLOW_COMMON = flow/flow.mk flow/settings.tcl flow/load.tcl $(FLOW_SDC)
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FLOW_SDC)
+FLOW_LATE = flow/late_settings.tcl $(FLOW_COMMON)
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: synth floorplan scan pdn place_global stitch place floorplan-check congestion
+.PHONY: synth floorplan scan pdn place_global stitch place floorplan-check congestion \
+  clock_tree cts route final gds views FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -21,31 +26,89 @@ place_global: $(BUILD)/place_global.odb
 stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.odb
 congestion: $(BUILD)/congestion.rpt
+clock_tree: $(BUILD)/clock_tree.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/done
 
-$(BUILD)/synth.v: $(FLOW_DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl flow/flow.mk
+# inputs of each stage
+# a stage runs again when the content of its inputs changes, not their dates: each stage depends on a
+# checksum file that is rewritten only when a sum differs, and a missing checksum file of a built stage
+# counts as unchanged
+INPUTS_synth = $(FLOW_DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl
+INPUTS_floorplan = flow/floorplan.tcl $(FLOW_COMMON)
+INPUTS_scan = flow/scan.tcl $(FLOW_COMMON)
+INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
+INPUTS_place_global = flow/place_global.tcl $(FLOW_COMMON)
+INPUTS_stitch = flow/stitch.tcl $(FLOW_COMMON)
+INPUTS_place_detail = flow/place_detail.tcl $(FLOW_COMMON)
+INPUTS_congestion = flow/congestion.tcl $(FLOW_COMMON)
+INPUTS_clock_tree = flow/cts.tcl $(FLOW_LATE)
+INPUTS_cts_repair = flow/cts_repair.tcl $(FLOW_LATE)
+INPUTS_route = flow/route.tcl $(FLOW_LATE)
+INPUTS_final = flow/final.tcl $(FLOW_LATE)
+INPUTS_gds = flow/gds.py
+INPUTS_views = flow/views.tcl $(FLOW_LATE) constraints/rinca_ufd_shift.sdc
+
+$(BUILD)/inputs/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(FLOW_ENV) $(if $(filter route,$*),ROUTE_THREADS=$(ROUTE_THREADS))'; sha256sum $(INPUTS_$*); } > $@.new
+	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
+	elif cmp -s $@.new $@; then rm $@.new; \
+	else mv $@.new $@; fi
+
+$(BUILD)/synth.v: $(BUILD)/inputs/synth.sum
 	mkdir -p $(BUILD)
 	$(FLOW_ENV) yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/inputs/floorplan.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/scan.odb: $(BUILD)/floorplan.odb $(BUILD)/inputs/scan.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/scan.log flow/scan.tcl
 
-$(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/pdn.odb: $(BUILD)/scan.odb $(BUILD)/inputs/pdn.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
 
-$(BUILD)/place_global.odb: $(BUILD)/pdn.odb flow/place_global.tcl $(FLOW_COMMON)
+$(BUILD)/place_global.odb: $(BUILD)/pdn.odb $(BUILD)/inputs/place_global.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/place_global.log flow/place_global.tcl
 
-$(BUILD)/stitched.odb: $(BUILD)/place_global.odb flow/stitch.tcl $(FLOW_COMMON)
+$(BUILD)/stitched.odb: $(BUILD)/place_global.odb $(BUILD)/inputs/stitch.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/stitch.log flow/stitch.tcl
 
-$(BUILD)/placed.odb: $(BUILD)/stitched.odb flow/place_detail.tcl $(FLOW_COMMON)
+$(BUILD)/placed.odb: $(BUILD)/stitched.odb $(BUILD)/inputs/place_detail.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/place_detail.log flow/place_detail.tcl
 
-$(BUILD)/congestion.rpt: $(BUILD)/placed.odb flow/congestion.tcl $(FLOW_COMMON)
+$(BUILD)/congestion.rpt: $(BUILD)/placed.odb $(BUILD)/inputs/congestion.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/congestion.log flow/congestion.tcl
+
+$(BUILD)/clock_tree.odb: $(BUILD)/placed.odb $(BUILD)/inputs/clock_tree.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/clock_tree.log flow/cts.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(BUILD)/inputs/cts_repair.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/cts_repair.log flow/cts_repair.tcl
+
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(BUILD)/inputs/route.sum
+	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit \
+	  -log $(BUILD)/route.log flow/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(BUILD)/inputs/final.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/inputs/gds.sum
+	$(FLOW_ENV) $(PYTHON_EXE) flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 floorplan-check: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+# hand-off views of the final database
+$(BUILD)/views/done: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/inputs/views.sum
+	mkdir -p $(BUILD)/views
+	VIEW_CORNER=ss VIEW_MODE=func $(FLOW_ENV) $(OPENROAD) -log $(BUILD)/views_ss.log flow/views.tcl
+	VIEW_CORNER=ff VIEW_MODE=func $(FLOW_ENV) $(OPENROAD) -log $(BUILD)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss VIEW_MODE=shift $(FLOW_ENV) FLOW_SDC="constraints/rinca_ufd_shift.sdc constraints/rinca_ufd_crossings.sdc" \
+	  $(OPENROAD) -log $(BUILD)/views_shift.log flow/views.tcl
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/
+	touch $@

@@ -3,15 +3,27 @@ source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
-proc read_libraries {} {
+# from the clock tree on, setup is repaired at ss and hold at ff in one session;
+# the srams have one typical view, which both corners read
+proc read_libraries {{corners ss}} {
   source $::platform_dir/liberty_suppressions.tcl
-  foreach lib [concat $::std_libs $::macro_libs] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set libs [string map [list _SS_ [dict get $::corner_tags $corner]] $::std_libs]
+    foreach lib [concat $libs $::macro_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
-proc read_layout {name} {
-  read_libraries
+proc read_layout {name {corners ss}} {
+  read_libraries $corners
   read_db $::build/$name
 }
 
@@ -77,5 +89,22 @@ proc report_timing_summary {file} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
     puts [format "%s worst slack %.1f ps, total negative slack %.1f ps" [dict get {max setup min hold} $side] $worst $total]
+  }
+}
+
+# threshold voltage mix
+proc check_slvt_share {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  dict for {flavour count} $counts {
+    puts [format "%s %d cells, %.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+  if {[dict exists $counts SL] && [dict get $counts SL] > $::slvt_share * $total} {
+    error "slvt cells exceed [expr {100 * $::slvt_share}]% of the cells"
   }
 }

@@ -19,6 +19,7 @@ foreach {tag flavour} $vt_flavours {
     $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
   lappend std_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
+set corner_tags {ss _SS_ ff _FF_}
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram_256x128}
 set macro_libs [lmap master $macro_masters { file join $lib_dir $master.lib }]
@@ -101,3 +102,4 @@ set m9_resistance 8.9e-3
 set slvt_share 0.32
 set place_density 0.55
 set cell_padding 1
+

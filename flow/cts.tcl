@@ -1,0 +1,331 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] late_settings.tcl]
+
+read_layout placed.odb {ss ff}
+read_constraints
+set_layers
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc pins_of {inst output} {
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal] != $output ? [continue] : $iterm}
+  }
+}
+
+proc output_net {inst} {
+  [lindex [pins_of $inst 1] 0] getNet
+}
+
+# sram clock pins
+# the tree builder would give the srams a macro tree of their own, clocked well before the flops;
+# they leave their nets while the register tree is built and join it again at an earlier tap
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  set source [driver $net]
+  if {$source ne "NULL"} {
+    dict set sram_clocks [$inst getName] [list iterm [$source getInst] [[$source getMTerm] getName]]
+  } elseif {[llength [$net getBTerms]]} {
+    dict set sram_clocks [$inst getName] [list bterm [[lindex [$net getBTerms] 0] getName]]
+  } else {
+    error "no source for the clock of [$inst getName]"
+  }
+  $pin disconnect
+}
+puts "[dict size $sram_clocks] sram clock pins taken off the tree"
+
+# register tree
+# the platform's clock wire estimate is 51 ohm/um, m5 has 19
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# gated branches
+# the tree builder hangs the clock gates on a tree of its own and balances it against the register
+# tree by its own estimates, which left gated flops 250 to 350 ps ahead of the others; each gate
+# moves to the register tree net whose arrival puts its own flops at the register tree's mean
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the delay chain that the tree builder put ahead of the register tree balanced it against the gate tree
+set register_root [$block findNet $register_tree_net]
+set register_buffer [[driver $register_root] getInst]
+set chain {}
+set feed [[lindex [pins_of $register_buffer 0] 0] getNet]
+while {[driver $feed] ne "NULL" && [string match delaybuf* [[[driver $feed] getInst] getName]]} {
+  set delay [[driver $feed] getInst]
+  lappend chain $delay
+  set feed [[lindex [pins_of $delay 0] 0] getNet]
+}
+set register_input [lindex [pins_of $register_buffer 0] 0]
+$register_input disconnect
+$register_input connect $feed
+foreach delay $chain {
+  set net [output_net $delay]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+}
+puts "[llength $chain] delay buffers removed ahead of the register tree"
+estimate_parasitics -placement
+
+# the gate behind each flop, or none
+proc gate_of {net} {
+  set source [driver $net]
+  if {$source eq "NULL"} {
+    return ""
+  }
+  set inst [$source getInst]
+  if {[is_gate $inst]} {
+    return $inst
+  }
+  if {[is_buffer $inst]} {
+    return [gate_of [[lindex [pins_of $inst 0] 0] getNet]]
+  }
+  return ""
+}
+
+# arrivals in ps at the slow corner, by pin
+proc arrivals {pattern} {
+  set found {}
+  foreach pin [get_pins -quiet $pattern] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne ""} {
+      dict set found [sta::sta_to_db_pin $pin] $time
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# one pass measures the tree, then moves every gate; the second pass corrects for the loads that
+# the first one added to the taps
+proc place_gates {register_root} {
+  global gate_tap_ps_per_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set clock_pins [arrivals */CLK]
+  set buffer_pins [arrivals {clkbuf_*/A delaybuf_*/A}]
+  set free {}
+  set gated {}
+  dict for {iterm time} $clock_pins {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      continue
+    }
+    set gate [gate_of [$iterm getNet]]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gated $gate $time
+    }
+  }
+  set target [mean $free]
+  puts [format "register tree mean arrival %.1f ps over %d flops" $target [llength $free]]
+
+  # taps: nets of the register tree with the arrival at their loads
+  set taps {}
+  set pending [list $register_root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      foreach table [list $clock_pins $buffer_pins] {
+        if {[dict exists $table $iterm]} {
+          lappend times [dict get $table $iterm]
+        }
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      }
+    }
+    if {[llength $times]} {
+      lassign [[[driver $net] getInst] getLocation] x y
+      lappend taps [list $net [mean $times] $x $y]
+    }
+  }
+
+  set old_nets {}
+  set errors {}
+  set nested 0
+  dict for {gate times} $gated {
+    set pin [$gate findITerm CLK]
+    set old_net [$pin getNet]
+    # a gate behind another gate keeps its place, since a move would bypass the outer gate
+    if {[gate_of $old_net] ne ""} {
+      incr nested
+      continue
+    }
+    set offset [expr {[mean $times] - [dict get $clock_pins $pin]}]
+    set wanted [expr {$target - $offset}]
+    lassign [$gate getLocation] gx gy
+    set best ""
+    set best_cost 1e30
+    foreach tap $taps {
+      lassign $tap net time x y
+      set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
+      set cost [expr {abs($time - $wanted) + $gate_tap_ps_per_um * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_time $time
+      }
+    }
+    if {$best eq ""} {
+      error "no register tree net for [$gate getName]"
+    }
+    if {$best ne $old_net} {
+      $pin disconnect
+      $pin connect $best
+      lappend old_nets $old_net
+    }
+    lappend errors [expr {$best_time - $wanted}]
+  }
+  puts "$nested gates behind other gates left in place"
+  puts [format "%d gates on the register tree, tap error %.1f to %.1f ps" [llength $errors] \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+  return $old_nets
+}
+
+set old_tree [place_gates $register_root]
+
+# the gate tree now drives nothing but the tree builder's dummy loads
+set removed 0
+set gone {}
+set pending [lsort -unique $old_tree]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $gone $net]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }]
+  set dummies [lmap inst $loads { expr {[is_buffer $inst] && [output_net $inst] eq "NULL" ? $inst : [continue]} }]
+  if {[llength $dummies] != [llength $loads] || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  set source [driver $net]
+  dict set gone $net 1
+  odb::dbNet_destroy $net
+  if {$source ne "NULL" && [is_buffer [$source getInst]]} {
+    set inst [$source getInst]
+    set input [[lindex [pins_of $inst 0] 0] getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+    lappend pending $input
+  }
+}
+puts "$removed buffers of the gate tree removed"
+place_gates $register_root
+
+# earlier tap for each sram
+# the nearest leaf buffer of the sram's own clock net serves the flops around the sram;
+# the sram takes that buffer's input, one stage ahead of those flops
+proc leaf_buffers {net} {
+  set leaves {}
+  set flops 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    # the tree builder's dummy loads have no output net
+    set output [[lindex [pins_of $inst 1] 0] getNet]
+    if {[is_buffer $inst] && $output ne "NULL"} {
+      lappend leaves {*}[leaf_buffers $output]
+    } elseif {[[$inst getMaster] findMTerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops} {
+    set source [driver $net]
+    if {$source ne "NULL" && [is_buffer [$source getInst]]} {
+      lappend leaves [$source getInst]
+    }
+  }
+  return $leaves
+}
+
+# the tree builder renames nets, so the source is found again by its driver
+proc source_net {source} {
+  lassign $source kind object pin_name
+  if {$kind eq "bterm"} {
+    return [[[ord::get_db_block] findBTerm $object] getNet]
+  }
+  return [[$object findITerm $pin_name] getNet]
+}
+
+dict for {name source} $sram_clocks {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm $sram_clock_pin]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  set net [source_net $source]
+  foreach leaf [leaf_buffers $net] {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer under [$net getName] for $name"
+  }
+  set tap [[lindex [pins_of $best 0] 0] getNet]
+  $pin connect $tap
+  puts [format "%s clocked from %s, input of %s (%.1f um away)" $name [$tap getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# legal placement of the tree
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# tree figures with propagated clocks, before the port budgets are taken from it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $build/clock_tree_skew.rpt
+report_clock_latency > $build/clock_tree_latency.rpt
+report_timing_summary $build/clock_tree_timing.rpt
+
+write_db $build/clock_tree.odb

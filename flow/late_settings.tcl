@@ -1,0 +1,17 @@
+# clock tree
+set sram_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set register_tree_net clk_regs
+# a clock gate takes the register tree net that best meets its arrival, counting 0.3 ps a micron of wire
+set gate_tap_ps_per_um 0.3
+# hold margin in ps over the sdc's uncertainty, against the gap between the flow's parasitics and extraction
+set hold_margin 10
+set hold_buffer_percent 30
+
+# routing and finish
+# decap fills the gaps first, plain fillers the last sites
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
