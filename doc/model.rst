@@ -132,8 +132,8 @@ peel_errors         peel errors over all slides
 Cases
 -----
 
-``python3 model/gen_vectors.py`` writes eleven cases with fixed seeds. The
-streams are short enough for the RTL simulation (850 rounds and 48 slides in
+``python3 model/gen_vectors.py`` writes twelve cases with fixed seeds. The
+streams are short enough for the RTL simulation (870 rounds and 49 slides in
 all).
 
 ============== ================================================================== ====== ======
@@ -153,6 +153,8 @@ boundary_rows  defect pairs on rows 1 and 16, and one north boundary error      
 three_clusters three defects around one check, merging in one growth round        34     2
 seqerr         two round index jumps, a flush, and a stream that restarts the     70     3
                sequence check
+deep_finds     20 rounds at a 20% event rate, then a flush, whose finds step past 20     1
+               the four path registers of an engine context
 ============== ================================================================== ====== ======
 
 The phenomenological noise flips each data qubit and corrupts each

@@ -636,4 +636,8 @@ run                   content
 ===================== ================================================================
 
 The Murphi models (protocol check chapter) check the bank protocol and the
-bank pipeline. Coverage is not collected yet; it joins CI at RTL freeze.
+bank pipeline. Line and branch coverage is collected over all the runs together
+and must reach 90% of the RTL's lines and of its branches, where code that no
+input can reach is excluded by name and with its reason in the sign-off
+configuration. CI runs this check at every landing, with the bench and the
+mutants.

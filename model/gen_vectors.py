@@ -163,6 +163,14 @@ def case_dense():
         seed=4, rounds=model.WINDOW, rate=DENSE_RATE)
 
 
+def case_deep_finds():
+    return uncorrelated(
+        ["uncorrelated detection events at rate 0.2, 20 rounds from index 0, then a flush. With this",
+         "seed the model's growth walks finds of five steps from a vertex to its root, one more",
+         "than the four path vertices that an engine keeps for compression"],
+        seed=18, rounds=20, rate=0.2)
+
+
 def case_flush():
     return uncorrelated(
         [f"uncorrelated detection events at rate {EVENT_RATE}, 100 rounds from index 0,",
@@ -291,6 +299,7 @@ CASES = {
     "wrap": case_wrap,
     "pheno": case_pheno,
     "dense": case_dense,
+    "deep_finds": case_deep_finds,
     "flush": case_flush,
     "flush_edge": case_flush_edge,
     "grow_sides": case_grow_sides,

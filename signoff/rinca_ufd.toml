@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field sits on these write-data bits; unlisted fields ignore writes, as the interface description's register section states"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -57,3 +62,33 @@ reason = "the core's reset state, synchronized into pclk so that the APB side en
 scheme = "qualified"
 from = ["reg_write", "reg_addr", "reg_wdata", "reg_rdata", "reg_error"]
 reason = "request fields held while the request level is high, read data and error held while the acknowledge is high"
+
+[[coverage.exclude]]
+module = "ufd_sequencer"
+text = ["default: begin"]
+reason = "the phase register is reset to idle and every arm of the case moves it to one of the six phase codes, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "ufd_engine"
+text = ["end else if (append_free) begin"]
+reason = "at ENGINES = 4 at most four engines append at once, the ingest appends only in the load phase while the engines are idle, and load_start and pass_start come only once every engine is idle with no append pending, so the frontier never refuses an engine's append"
+
+[[coverage.exclude]]
+module = "ufd_engine"
+text = ["assign sample_hop = (sample_cycles > STAMP_BITS'(15))"]
+reason = "the hop monitor samples only requests granted in the cycle they were issued, and from the address register to the result register such a request passes a fixed pipeline of five cycles, so sample_cycles never exceeds 15"
+
+[[coverage.exclude]]
+module = "ufd_peel_dispatch"
+text = ["if (same_cluster) begin"]
+reason = "the start state is entered only from the check state with parent_taken low and the vertex its own parent, and a lane turns busy or takes a new root only through lane_start, which only the start state raises, so same_cluster is low wherever it is tested"
+
+[[coverage.exclude]]
+module = "ufd_vertex_bank"
+text = ["if (!root) begin"]
+reason = "an engine sends COMPRESS only for a vertex that its find stepped through, whose parent was another vertex, and LINK and COMPRESS move a parent only to another vertex until the next load clears the banks, so a COMPRESS never finds a root"
+
+[[coverage.exclude]]
+module = "ufd_regs"
+text = ["end else if (grow_cap) begin", "last_rounds <= (capped | grow_cap) ? GROWTH_LIMIT"]
+reason = "grow_cap needs 64 growth rounds, but every check lies at most eight edges from a north or south boundary edge (rows 1 to 16), and an odd cluster contains one that was odd in every earlier round and grew half an edge in each, so it reaches the boundary within 16 rounds and stops growing"

@@ -234,6 +234,7 @@ module rinca_ufd_tb;
   int mismatches;
   int stalls;
   longint first_accept_edge;
+  longint accept_cycles [$];
 
   // negedge samples of the clk-domain outputs
   bit sampled;
@@ -392,6 +393,7 @@ module rinca_ufd_tb;
 
   function automatic void clear_ledger();
     slides_due.delete();
+    accept_cycles.delete();
     releases.delete();
     transfer_cycles.delete();
     transfer_flush.delete();
@@ -587,6 +589,7 @@ module rinca_ufd_tb;
       if (core_live) begin
         accepted++;
         model_held++;
+        accept_cycles.push_back(cycle);
         if (first_accept_edge < 0) begin
           first_accept_edge = reset_high_edges;
         end
@@ -1557,6 +1560,8 @@ module rinca_ufd_tb;
   task automatic test_engines();
     logic [7:0] masks [3];
     int counts [3];
+    logic [31:0] alone_cycles;
+    logic [31:0] zero_cycles;
 
     masks = '{8'h01, 8'h03, ENGINE_MASK};
     counts = '{1, 2, ENGINES};
@@ -1579,16 +1584,30 @@ module rinca_ufd_tb;
     end
 
     // each engine alone decodes a window, so a mask bit that never reaches its engine hangs
-    for (int engine = 1; engine < ENGINES; engine++) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
       core_reset();
       wait_pclk(6);
       write_register(ADDRESS_CTRL, {16'h0, 8'(1 << engine), 8'h01});
       play_prefix(WINDOW, 400000);
+      if (engine == 0) begin
+        read_register(ADDRESS_SLIDE_CYCLES, alone_cycles);
+      end
       abandon_stream();
     end
 
+    // an all-zero mask falls back to engine 0, so the window takes exactly as long as with engine 0 alone
+    core_reset();
+    wait_pclk(6);
     write_register(ADDRESS_CTRL, 32'h0000_0001);
     expect_register("an all-zero engine mask reads zero", ADDRESS_CTRL, 32'h0000_0001);
+    play_prefix(WINDOW, 400000);
+    read_register(ADDRESS_SLIDE_CYCLES, zero_cycles);
+    if (zero_cycles == alone_cycles && zero_cycles != 32'd0) begin
+      pass($sformatf("an all-zero engine mask decodes in %0d cycles, as engine 0 alone", zero_cycles));
+    end else begin
+      fail($sformatf("an all-zero engine mask decodes in %0d cycles, engine 0 alone in %0d", zero_cycles, alone_cycles));
+    end
+    abandon_stream();
     write_register(ADDRESS_CTRL, 32'h0000_FF01);
     expect_register("engine bits above ENGINES read zero", ADDRESS_CTRL, CTRL_RESET);
   endtask
@@ -1621,6 +1640,22 @@ module rinca_ufd_tb;
     cor_mode = COR_READY;
   endtask
 
+  task automatic test_dense();
+    string names [$];
+    start_up();
+    ft_mode = FT_RANDOM;
+    names = '{"dense"};
+    play_cases(names, 120000);
+
+    // engine 0 alone and from a core reset, so that the finds past the path registers do not depend
+    // on the engine hand-out order, which follows the cycle count since reset
+    core_reset();
+    wait_pclk(6);
+    write_register(ADDRESS_CTRL, 32'h0000_0101);
+    names = '{"deep_finds"};
+    play_cases(names, 120000);
+  endtask
+
   task automatic test_directed();
     string names [$];
     start_up();
@@ -1637,6 +1672,8 @@ module rinca_ufd_tb;
 
   task automatic test_backpressure();
     string names [$];
+    longint window_cycle;
+    longint lead;
 
     start_up();
     ft_mode = FT_RANDOM;
@@ -1682,6 +1719,55 @@ module rinca_ufd_tb;
     cor_mode = COR_READY;
     syn_gap_percent = 0;
     check_case_counters("pheno under backpressure");
+
+    // a round written to the ring in the commit cycle, while the carried events wait to be merged. The
+    // first run of a window times its mask, offered the cycle after the commit, and in the second run
+    // nine rounds arrive from four cycles before that commit to four after it. Engine 0 decodes alone,
+    // because with more engines the slide time follows the cycle count since reset.
+    core_reset();
+    wait_pclk(6);
+    write_register(ADDRESS_CTRL, 32'h0000_0101);
+    expected_slides.push_back(case_slides[0]);
+    for (int i = 0; i < WINDOW; i++) begin
+      syn_queue.push_back(case_items[i]);
+    end
+    wait_accepted(200000);
+    window_cycle = cycle;
+    wait_transfers(1, 200000);
+    lead = offer_cycle - window_cycle;
+
+    core_reset();
+    wait_pclk(6);
+    write_register(ADDRESS_CTRL, 32'h0000_0101);
+    expected_slides.push_back(case_slides[0]);
+    expected_slides.push_back(case_slides[1]);
+    for (int i = 0; i < WINDOW; i++) begin
+      syn_queue.push_back(case_items[i]);
+    end
+    wait_accepted(200000);
+    window_cycle = cycle;
+    wait_cycles(int'(lead) - 6);
+    #1ps;
+    accept_cycles.delete();
+    for (int i = WINDOW; i < WINDOW + 9; i++) begin
+      syn_queue.push_back(case_items[i]);
+    end
+    wait_transfers(1, 200000);
+    if (offer_cycle == window_cycle + lead && offer_cycle - 1 inside {accept_cycles}) begin
+      pass($sformatf("a round accepted in the commit cycle, %0d cycles after the window", lead - 1));
+    end else begin
+      fail($sformatf("mask offered %0d cycles after the window, %0d in the first run, rounds accepted in cycles %p",
+                     offer_cycle - window_cycle, lead, accept_cycles));
+    end
+    wait_accepted(200000);
+    for (int i = WINDOW + 9; i < WINDOW + COMMIT; i++) begin
+      syn_queue.push_back(case_items[i]);
+    end
+    wait_accepted(200000);
+    wait_transfers(2, 200000);
+    if (expected_slides.size() == 0 && transfers == 2) begin
+      pass("the window after it equal to the model's");
+    end
   endtask
 
   task automatic test_seqerr();
@@ -1939,6 +2025,7 @@ module rinca_ufd_tb;
     logic [31:0] value;
     logic error;
     int cycles;
+    logic ready_before;
 
     // random start
     rst_n = 1'b1;
@@ -2138,6 +2225,37 @@ module rinca_ufd_tb;
     if (expected_slides.size() == 0 && transfers == 1) begin
       pass("a fresh stream after the core resets decodes equal to the model");
     end
+
+    // test_mode takes rst_n past the synchronizer, so syn_ready falls with the port and not two edges later
+    @(posedge clk);
+    #1ps;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    expect_register("test_mode alone resets nothing", ADDRESS_ROUNDS, 32'(WINDOW));
+    @(posedge clk);
+    #1ps;
+    ready_before = syn_ready;
+    rst_n = 1'b0;
+    #100ps;
+    if (ready_before === 1'b1 && syn_ready === 1'b0) begin
+      pass("with test_mode high, syn_ready falls with rst_n, ahead of any clk edge");
+    end else begin
+      fail($sformatf("with test_mode high, syn_ready %b before rst_n fell and %b after", ready_before, syn_ready));
+    end
+
+    // test_mode falls before rst_n rises, so the release goes through the synchronizer as usual
+    repeat (CORE_RESET_EDGES) @(posedge clk);
+    #1ps;
+    test_mode = 1'b0;
+    @(posedge clk);
+    #1ps;
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    ctrl_shadow = CTRL_RESET;
+    irq_enable_shadow = '0;
+    wait_pclk(6);
+    expect_register("ROUNDS back to zero after the reset in test_mode", ADDRESS_ROUNDS, 32'h0);
+    expect_register("nothing held after the reset in test_mode", ADDRESS_STATUS, 32'h0, 32'h7F1F);
   endtask
 
   task automatic test_feedthrough();
@@ -2220,7 +2338,7 @@ module rinca_ufd_tb;
       "wrap": test_wrap();
       "pheno": test_case_run("pheno", "pheno_slide_cycles");
       "engines": test_engines();
-      "dense": test_case_run("dense", "");
+      "dense": test_dense();
       "flush": test_flush();
       "directed": test_directed();
       "backpressure": test_backpressure();
