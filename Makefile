@@ -10,6 +10,8 @@ export TMPDIR := /tmp
 all: place
 
 include flow/flow.mk
+include scripts/netsim.mk
+include scripts/targets.mk
 include model/murphi/murphi.mk
 
 # what CI runs at every landing
@@ -43,7 +45,9 @@ signoff: $(BUILD)/final.gds views
 	  key=$$(echo $$check | tr - _); \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    echo "own check $$check: pass"; \
-	  elif grep -q "^$$key " signoff/pending; then \
+	  elif [ $$check = targets ] && python3 scripts/listed_misses.py $(BUILD)/targets.rpt; then \
+	    echo "own check $$check: every miss listed in signoff/pending"; \
+	  elif [ $$check != targets ] && grep -q "^$$key " signoff/pending; then \
 	    echo "own check $$check: miss, listed in signoff/pending"; \
 	  else \
 	    echo "own check $$check: miss, not listed"; status=1; \
