@@ -37,10 +37,12 @@ vectors:
 # the full sign-off run and the project's own checks; a miss of an own check passes only where
 # signoff/pending lists its key
 OWN_CHECKS = scan-shift four-state targets
+# --record after a change that moves the main figures, then commit runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds views
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
 	  if $(MAKE) --no-print-directory $$check; then \

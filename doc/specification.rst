@@ -521,8 +521,12 @@ The two clocks are asynchronous. They meet in three places, each through
   end accesses with an error while the core is in reset;
 * the interrupt level, synchronized into ``pclk``.
 
-Every functional flop has a synchronous reset from ``ufd_reset_sync`` of its
-own domain, because the ASAP7 scan flops have no asynchronous reset. In
+Every control flop (valid flags, states, counters, pointers) has a synchronous
+reset from ``ufd_reset_sync`` of its own domain, because the ASAP7 scan flops
+have no asynchronous reset. Data registers whose contents a valid flag
+qualifies have no reset and are unknown until first written: the output
+register (``cor_flip``, ``cor_round``, behind ``cor_valid``), the feedthrough's
+tag and data, and the request, context and station payloads. In
 ``test_mode`` the synchronizers are bypassed, so the reset ports act directly.
 
 =========== ============================================================
@@ -601,10 +605,30 @@ band's height on the west and east edges, the correction pins on the north
 edge, and the syndrome, APB, clock, reset and test pins on the south edge.
 
 Signals route on M2 to M7. M8 and M9 carry power only, and the block's supply
-pins are its M9 straps. The SRAM clock pins are to get an earlier tap of the
-register clock tree, about 40 ps ahead of the flops that launch their
-inputs, which buys the 50 ps of hold the SRAM inputs need. The clock tree is
-not built yet.
+pins are its M9 straps.
+
+Clock tree
+----------
+
+The ``clk`` tree is one H-tree of ``BUFx12f`` and ``BUFx8`` buffers over
+every flop that no clock gate drives, with its wires estimated on M5. Each of
+the 104 clock gates hangs on the net of that tree whose arrival, plus the
+delay of the gate's own subtree, puts the gate's flops at the mean arrival of
+the other flops. The gate's enable then has one period less the gate's lead,
+about 150 ps, which makes the enable paths of the peel lanes and engines the
+tightest of the gated logic. The tree builder's own gate tree balanced these
+branches from its estimates and left the gated flops up to 350 ps ahead of the
+others, so the flow places the gates itself (``flow/cts.tcl``).
+
+The SRAM clock pins take their tree net one buffer stage ahead of the leaf
+buffer nearest to each macro, so that the SRAM samples its inputs about one
+buffer delay before the flops that launch them clock. This buys part of the
+50 ps of hold that the SRAM inputs need, and the read path gains the same
+time. Hold repair at the fast corner adds the rest.
+
+``pclk`` drives 62 flops through its own small tree. Port budgets count from
+the mean arrival of each clock at its registers, so the constraints are read
+again once the tree is built.
 
 Verification
 ------------

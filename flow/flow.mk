@@ -16,7 +16,7 @@ FLOW_LATE = flow/late_settings.tcl $(FLOW_COMMON)
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: synth floorplan scan pdn place_global stitch place floorplan-check congestion \
-  clock_tree cts route final gds views FORCE
+  clock_tree cts route_global route final gds views FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -28,6 +28,7 @@ place: $(BUILD)/placed.odb
 congestion: $(BUILD)/congestion.rpt
 clock_tree: $(BUILD)/clock_tree.odb
 cts: $(BUILD)/cts.odb
+route_global: $(BUILD)/route_global.odb
 route: $(BUILD)/routed.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -47,7 +48,8 @@ INPUTS_place_detail = flow/place_detail.tcl $(FLOW_COMMON)
 INPUTS_congestion = flow/congestion.tcl $(FLOW_COMMON)
 INPUTS_clock_tree = flow/cts.tcl $(FLOW_LATE)
 INPUTS_cts_repair = flow/cts_repair.tcl $(FLOW_LATE)
-INPUTS_route = flow/route.tcl $(FLOW_LATE)
+INPUTS_route_global = flow/route.tcl $(FLOW_LATE)
+INPUTS_route = flow/route_detail.tcl $(FLOW_LATE)
 INPUTS_final = flow/final.tcl $(FLOW_LATE)
 INPUTS_gds = flow/gds.py
 INPUTS_views = flow/views.tcl $(FLOW_LATE) constraints/rinca_ufd_shift.sdc
@@ -90,9 +92,12 @@ $(BUILD)/clock_tree.odb: $(BUILD)/placed.odb $(BUILD)/inputs/clock_tree.sum
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(BUILD)/inputs/cts_repair.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/cts_repair.log flow/cts_repair.tcl
 
-$(BUILD)/routed.odb: $(BUILD)/cts.odb $(BUILD)/inputs/route.sum
+$(BUILD)/route_global.odb: $(BUILD)/cts.odb $(BUILD)/inputs/route_global.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/route_global.log flow/route.tcl
+
+$(BUILD)/routed.odb: $(BUILD)/route_global.odb $(BUILD)/inputs/route.sum
 	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit \
-	  -log $(BUILD)/route.log flow/route.tcl
+	  -log $(BUILD)/route.log flow/route_detail.tcl
 
 $(BUILD)/final.odb: $(BUILD)/routed.odb $(BUILD)/inputs/final.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl

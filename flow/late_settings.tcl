@@ -11,7 +11,12 @@ set hold_margin 10
 set hold_buffer_percent 30
 
 # routing and finish
-# decap fills the gaps first, plain fillers the last sites
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# decap fills the gaps first, plain fillers the last sites; each flavour has its own, for the implant
+# of the rows beside it
+set fill_cells {}
+foreach {tag flavour} $vt_flavours {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
+}
 set rcx_rules $platform_dir/rcx_patterns.rules

@@ -8,6 +8,16 @@ set_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 
+# scan enable tree
+# the functional constraints hold scan_en and test_mode at 0, and repair passes over constant nets,
+# which left scan_en driving every scan flop and clock gate from its port buffer; the nets are
+# repaired with the case lifted, as the shift mode sees them
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
 # global route, which must not overflow
 global_route -verbose -congestion_report_file [file normalize $build/route_congestion.rpt]
 estimate_parasitics -global_routing
@@ -31,35 +41,3 @@ estimate_parasitics -global_routing
 report_timing_summary $build/route_repaired_timing.rpt
 check_slvt_share
 write_db $build/route_global.odb
-
-# antennas
-# the kit's technology file states no antenna rules, so this check finds nothing to repair;
-# it runs so that a later kit version with rules stops here
-if {[check_antennas -report_file $build/route_antennas.rpt]} {
-  error "antenna violations after global routing"
-}
-
-# fill before detailed routing, so that the router sees every cell
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-
-# detailed route
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -drc_report_iter_step 5 -save_guide_updates -verbose 1
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "$unrouted nets have no wires after detailed routing"
-}
-if {[check_antennas -report_file $build/route_antennas_final.rpt]} {
-  error "antenna violations after detailed routing"
-}
-
-write_db $build/routed.odb

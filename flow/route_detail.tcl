@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] late_settings.tcl]
+
+read_layout route_global.odb {ss ff}
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_dont_use $dont_use
+global_route -verbose -congestion_report_file [file normalize $build/route_detail_congestion.rpt]
+
+# antennas
+# the kit's technology file states no antenna rules, so this check finds nothing to repair;
+# it runs so that a later kit version with rules stops here
+if {[check_antennas -report_file $build/route_antennas.rpt]} {
+  error "antenna violations after global routing"
+}
+
+# fill before detailed routing, so that the router sees every cell
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -drc_report_iter_step 5 -save_guide_updates -verbose 1
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires after detailed routing"
+}
+if {[check_antennas -report_file $build/route_antennas_final.rpt]} {
+  error "antenna violations after detailed routing"
+}
+
+write_db $build/routed.odb
