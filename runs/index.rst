@@ -11,12 +11,16 @@ run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow D
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709 30,360
 R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232 30,458
+R3  8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296 32,176
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
 figure, was not run on R1. WNS, TNS and hold are the figures after detailed
-placement.
+placement for R1 and R2. For R3 they are sign-off's, in the func mode with
+extracted parasitics and propagated clocks (setup at SS, hold at FF), and the
+DRC column gives the router's markers; the KLayout deck found none beyond the
+rules that stock blocks break.
 
 Records:
 
@@ -28,6 +32,10 @@ Records:
   bench before placement.
 * ``r0_mutants_yosys_read.rst``: the mutant check that could not start, and
   why.
+* ``r0_coverage.rst``: line and branch coverage of the bench runs, the arms
+  excluded and those still open.
+* ``r3_clock_tree_route.rst``: the clock tree, routing and the first full
+  sign-off run, with its failures.
 
 CI rehearsal
 ------------
