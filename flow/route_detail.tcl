@@ -22,8 +22,8 @@ check_placement -verbose
 check_supplies
 
 # detailed route
+# the layers come from set_routing_layers above
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -drc_report_iter_step 5 -save_guide_updates -verbose 1
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
