@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # the tester drives the resets directly, past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# both resets stay released while the chains shift, or the flops would hold their reset value
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -60,3 +60,9 @@ placement), finished with exit 0 in 39 minutes 20 seconds and reproduced R2
 exactly (setup worst slack -17.5 ps, TNS -1857.9 ps, hold 7.7 ps, 2,972 SLVT
 cells), with lock, design, bench, mutants (584 s), the early run and the
 floorplan check all passing.
+
+A third rehearsal, in a fresh clone of commit 6941525 (coverage in the
+function checks, the flow's stages by content), finished with exit 0 in 33
+minutes 48 seconds and reproduced R2's placement exactly (setup worst slack
+-17.5 ps, hold 7.7 ps, 2,972 SLVT cells), with lock, design, bench, coverage,
+mutants (542 s), the early run and the floorplan check all passing.

@@ -137,6 +137,10 @@ synchronizers are bypassed, so ``rst_n`` reaches every flop's reset and, through
 it, the ``pclk`` copy of the core reset state, against the 1,111 ps bound that
 the crossing constraints give ``rst_n``. The tester holds both resets released
 while the chains shift, so the shift constraints now say so by case analysis.
+A timing-only sign-off run on the same database with that change
+(``--only timing``) meets setup in the shift mode; its hold misses by the same
+-2.0 ps at the same three SRAM data pins as the func mode, which the ``rst_n``
+path had hidden.
 
 The project's own checks on the same database: ``scan-shift`` passes (16
 chains of 1,001 or 1,002 flops and one of 62, 1,258 shift cycles),
@@ -148,3 +152,56 @@ the floorplan (48.01%), the outline (345.33 x 172.80 um), the SLVT share
 (5.1%), pin sides, the other hop stages and the three feedthrough stages
 pass. The target check's ``listed_misses.py`` was seen to fail (exit 1) with
 one of the three rows taken out of ``signoff/pending``.
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` reads the routed database, extracts its parasitics, and
+repairs slew, setup and hold against them, then routes the touched nets again.
+Its first run was stopped by the kernel's out-of-memory killer (29.5 GB) while
+the sign-off run shared the machine. The second ran alone until detailed
+routing. Against the extracted parasitics the repairs did far more than the
+same commands had done against estimates::
+
+    [INFO RSZ-0038] Inserted 11 buffers in 8 nets.                (slew)
+    setup WNS -63.1 ps, TNS -9,995.5 ps, 713 endpoints            (before)
+    final | 0 | 105 | 0 | 0 | 131 | +0.0% | -18.105 | ... | -151.3 | 25   (after)
+    [INFO RSZ-0032] Inserted 463 hold buffers.
+
+It then took the wires off the 1,730 nets whose pins had changed or moved,
+placed the fill again and started the detailed router, which reported
+1,940,889 violations at 30% of its first pass, with 46 GB resident and 12 GB
+swapped. The run was stopped there. The likely causes are the fill placed
+again before the route, where the flow's own route and the sign-off notes put
+it after, and guides that the incremental global route did not restore. So the
+routed database of R3 stays the final one, ``flow/eco.tcl`` stays out of the
+chain to ``final.odb``, and the repair figures above are not sign-off's.
+
+Not run
+-------
+
+``make signoff`` has not yet run in one piece from a clean checkout. R3's
+stages ran one at a time on this machine, restarted where a stage failed
+(``DPL-0050``, ``DRT-0509``), and the GDS, views and the project's own checks
+were run by their commands while the sign-off run went on. The bus plan is not
+written yet.
+
+Weaknesses seen
+---------------
+
+* The specification gives no bound on clock skew or insertion delay beyond
+  sign-off's port window, and no tolerance on the SRAM clock lead (about 40
+  ps) or on the 2:1 outline, so the target check reports skew and latency
+  without a limit, fails the lead only where it is not ahead, and allows the
+  outline 4.37 um (the floorplan's grid snapping).
+* The scan shift and four-state simulations run with zero-delay cell models.
+  After the clock tree, data raced the clock edge through the tree's buffers
+  in such a run, so the scripts give flops and SRAMs 10 ps of output delay in
+  their copy of the netlist; the connections are unchanged.
+* The flow's own timing after routing (-63.1 ps, the platform's extraction
+  rules) matched sign-off's setup figure, but its repairs before routing ran
+  against estimates that overstated the miss: the same repair commands on the
+  extracted parasitics reached -18.1 ps.
+* Hold repair added 10,012 buffers after the tree and 1,195 after global
+  routing, most of them on SRAM inputs and short paths across the spread of
+  the tree (111 ps of skew at SS).
