@@ -56,11 +56,12 @@ foreach net [dict keys $changed] {
 puts "[dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file [file normalize $build/eco_congestion.rpt]
 
+# fill after the route, so that the router sees only the cells
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {

@@ -171,9 +171,11 @@ same commands had done against estimates::
 It then took the wires off the 1,730 nets whose pins had changed or moved,
 placed the fill again and started the detailed router, which reported
 1,940,889 violations at 30% of its first pass, with 46 GB resident and 12 GB
-swapped. The run was stopped there. The likely causes are the fill placed
-again before the route, where the flow's own route and the sign-off notes put
-it after, and guides that the incremental global route did not restore. So the
+swapped. The run was stopped there. A third run placed the fill after the
+route instead and reached the same count (1,940,896 at 30%, unchanged at
+50%), so the fill is not the cause; the violations all appear within one
+tenth of the router's work, which points at one region or at guides that the
+incremental global route did not restore. That run was stopped too. The
 routed database of R3 stays the final one, ``flow/eco.tcl`` stays out of the
 chain to ``final.odb``, and the repair figures above are not sign-off's.
 
