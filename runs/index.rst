@@ -66,3 +66,6 @@ function checks, the flow's stages by content), finished with exit 0 in 33
 minutes 48 seconds and reproduced R2's placement exactly (setup worst slack
 -17.5 ps, hold 7.7 ps, 2,972 SLVT cells), with lock, design, bench, coverage,
 mutants (542 s), the early run and the floorplan check all passing.
+A fourth, of commit 2c1d762 (the shift constraints holding both resets
+released), finished with exit 0 in 38 minutes 33 seconds with the same
+figures and every step passing.
