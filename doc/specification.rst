@@ -352,7 +352,13 @@ Engines
 Each engine holds eight contexts, each working on one frontier entry, so that
 up to eight independent finds are in flight. The engine issues at most one
 request a cycle, picking ready contexts round-robin, and keeps the order of
-its outstanding requests to match responses to contexts. A find follows
+its outstanding requests to match responses to contexts. Behind its address
+register the engine has a one-entry spare register, which takes a new request
+while the address register waits for its grant. A context issues only while
+the spare register is empty, so the crossbar's grant steers the two registers
+and never reaches the contexts in the same cycle. A request that moves from
+the spare register to the address register is issued in order, with no gap in
+the stream, and is not counted as an uncontended hop. A find follows
 parents by READ until a root, and then compresses the first four vertices of
 its path that do not point at the root yet.
 In a grow pass, a find of the entry's own vertex starts at the root on which

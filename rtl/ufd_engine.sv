@@ -228,7 +228,11 @@ module ufd_engine
     end
   end
 
-  // address register
+  // address register with a spare behind it
+  // The spare takes a new request while the address register waits for its
+  // grant. Issue then depends only on the spare being empty, so the crossbar's
+  // combinational grant steers these two registers and never reaches the
+  // contexts in the same cycle.
   logic [CONTEXTS-1:0]     issue_grant;
   logic [CONTEXT_BITS-1:0] issue_index;
   logic                    issue_fire;
@@ -237,9 +241,24 @@ module ufd_engine
   logic                    req_fresh;
   logic [STAMP_BITS-1:0]   req_stamp;
   logic [STAMP_BITS-1:0]   hop_clock;
+  logic                    req_open;
+  logic                    new_valid;
+  logic [OP_BITS-1:0]      new_op;
+  logic [ADDR_BITS-1:0]    new_addr;
+  logic [DATA_BITS-1:0]    new_data;
+  logic [CONTEXTS-1:0]     new_context;
+  logic                    new_discard;
+  logic                    spare_valid;
+  logic [OP_BITS-1:0]      spare_op;
+  logic [ADDR_BITS-1:0]    spare_addr;
+  logic [DATA_BITS-1:0]    spare_data;
+  logic [CONTEXTS-1:0]     spare_context;
+  logic                    spare_discard;
+  logic [STAMP_BITS-1:0]   spare_stamp;
 
-  assign address_free = !req_valid || req_grant;
+  assign address_free = !spare_valid;
   assign issue_fire = (request != '0) && address_free && !grow_request;
+  assign req_open = !req_valid || req_grant;
 
   ufd_engine_arbiter #(
     .WIDTH      (CONTEXTS),
@@ -259,33 +278,68 @@ module ufd_engine
     end
   end
 
+  assign new_valid = issue_fire || grow_issue;
+
+  always_comb begin
+    if (grow_issue) begin
+      new_op = OP_GROW;
+      new_addr = found_edge;
+      new_data = '0;
+      new_context = found_context;
+      new_discard = 1'b0;
+    end else begin
+      new_op = request_op[issue_index];
+      new_addr = request_addr[issue_index];
+      new_data = request_data[issue_index];
+      new_context = issue_grant;
+      new_discard = request_discard[issue_index];
+    end
+  end
+
+  // only a request that enters the address register straight from issue
+  // is measured, as an uncontended hop
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
       req_fresh <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      req_fresh <= issue_fire || grow_issue;
-      if (address_free) begin
-        req_valid <= issue_fire || grow_issue;
+      req_fresh <= req_open && new_valid;
+      if (req_open) begin
+        req_valid <= spare_valid || new_valid;
+        spare_valid <= 1'b0;
+      end else if (new_valid) begin
+        spare_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grow_issue) begin
-      req_op <= OP_GROW;
-      req_addr <= found_edge;
-      req_data <= '0;
-      req_context <= found_context;
-      req_discard <= 1'b0;
+    if (req_open && spare_valid) begin
+      req_op <= spare_op;
+      req_addr <= spare_addr;
+      req_data <= spare_data;
+      req_context <= spare_context;
+      req_discard <= spare_discard;
+      req_stamp <= spare_stamp;
+    end else if (req_open && new_valid) begin
+      req_op <= new_op;
+      req_addr <= new_addr;
+      req_data <= new_data;
+      req_context <= new_context;
+      req_discard <= new_discard;
       req_stamp <= hop_clock;
-    end else if (issue_fire) begin
-      req_op <= request_op[issue_index];
-      req_addr <= request_addr[issue_index];
-      req_data <= request_data[issue_index];
-      req_context <= issue_grant;
-      req_discard <= request_discard[issue_index];
-      req_stamp <= hop_clock;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_valid) begin
+      spare_op <= new_op;
+      spare_addr <= new_addr;
+      spare_data <= new_data;
+      spare_context <= new_context;
+      spare_discard <= new_discard;
+      spare_stamp <= hop_clock;
     end
   end
 
@@ -630,7 +684,7 @@ module ufd_engine
     end
   end
 
-  assign idle = !busy && !req_valid && (outstanding_count == '0) && !app_valid;
+  assign idle = !busy && !req_valid && !spare_valid && (outstanding_count == '0) && !app_valid;
 
   // hop monitor
   logic                  sample_valid;
@@ -676,6 +730,7 @@ module ufd_engine
   // protocol checks
   assert property (@(posedge clk) disable iff (rst) !entry_valid || (free != '0));
   assert property (@(posedge clk) disable iff (rst) !resp_valid || (outstanding_count != '0));
+  assert property (@(posedge clk) disable iff (rst) !spare_valid || req_valid);
   assert property (@(posedge clk) disable iff (rst) !push || pop || (outstanding_count != (OUTSTANDING_BITS+1)'(OUTSTANDING)));
 
 endmodule
