@@ -40,22 +40,12 @@ proc output_net {inst} {
 # they leave their nets while the register tree is built and join it again at an earlier tap
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm $sram_clock_pin] disconnect
+    lappend sram_clocks [$inst getName]
   }
-  set pin [$inst findITerm $sram_clock_pin]
-  set net [$pin getNet]
-  set source [driver $net]
-  if {$source ne "NULL"} {
-    dict set sram_clocks [$inst getName] [list iterm [$source getInst] [[$source getMTerm] getName]]
-  } elseif {[llength [$net getBTerms]]} {
-    dict set sram_clocks [$inst getName] [list bterm [[lindex [$net getBTerms] 0] getName]]
-  } else {
-    error "no source for the clock of [$inst getName]"
-  }
-  $pin disconnect
 }
-puts "[dict size $sram_clocks] sram clock pins taken off the tree"
+puts "[llength $sram_clocks] sram clock pins taken off the tree"
 
 # register tree
 # the platform's clock wire estimate is 51 ohm/um, m5 has 19
@@ -124,6 +114,35 @@ proc mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
+# nets of the register tree with the mean arrival at their loads and the place of their driver
+proc tree_taps {register_root clock_pins buffer_pins} {
+  set taps {}
+  set pending [list $register_root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      foreach table [list $clock_pins $buffer_pins] {
+        if {[dict exists $table $iterm]} {
+          lappend times [dict get $table $iterm]
+        }
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      }
+    }
+    if {[llength $times]} {
+      lassign [[[driver $net] getInst] getLocation] x y
+      lappend taps [list $net [mean $times] $x $y]
+    }
+  }
+  return $taps
+}
+
 # one pass measures the tree, then moves every gate; the second pass corrects for the loads that
 # the first one added to the taps
 proc place_gates {register_root} {
@@ -150,31 +169,7 @@ proc place_gates {register_root} {
   set target [mean $free]
   puts [format "register tree mean arrival %.1f ps over %d flops" $target [llength $free]]
 
-  # taps: nets of the register tree with the arrival at their loads
-  set taps {}
-  set pending [list $register_root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set times {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      foreach table [list $clock_pins $buffer_pins] {
-        if {[dict exists $table $iterm]} {
-          lappend times [dict get $table $iterm]
-        }
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
-        lappend pending [output_net $inst]
-      }
-    }
-    if {[llength $times]} {
-      lassign [[[driver $net] getInst] getLocation] x y
-      lappend taps [list $net [mean $times] $x $y]
-    }
-  }
+  set taps [tree_taps $register_root $clock_pins $buffer_pins]
 
   set old_nets {}
   set errors {}
@@ -253,66 +248,76 @@ puts "$removed buffers of the gate tree removed"
 place_gates $register_root
 
 # earlier tap for each sram
-# the nearest leaf buffer of the sram's own clock net serves the flops around the sram;
-# the sram takes that buffer's input, one stage ahead of those flops
-proc leaf_buffers {net} {
-  set leaves {}
-  set flops 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
+# each sram takes the register tree net whose arrival lies sram_clock_lead ahead of the earliest
+# flop that launches one of its inputs, with the gates' cost of distance; a tap one buffer ahead of
+# the nearest leaf left some srams behind flops on earlier leaves (run R3)
+proc launching_flops {inst} {
+  set pending [lmap iterm [pins_of $inst 0] {
+    expr {[[$iterm getMTerm] getName] eq $::sram_clock_pin ? [continue] : $iterm}
+  }]
+  set seen {}
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       continue
     }
-    # the tree builder's dummy loads have no output net
-    set output [[lindex [pins_of $inst 1] 0] getNet]
-    if {[is_buffer $inst] && $output ne "NULL"} {
-      lappend leaves {*}[leaf_buffers $output]
-    } elseif {[[$inst getMaster] findMTerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops} {
     set source [driver $net]
-    if {$source ne "NULL" && [is_buffer [$source getInst]]} {
-      lappend leaves [$source getInst]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set cell [$source getInst]
+    if {[dict exists $seen $cell]} {
+      continue
+    }
+    dict set seen $cell 1
+    set clock [$cell findITerm CLK]
+    if {$clock ne "NULL"} {
+      lappend found $clock
+    } elseif {![[$cell getMaster] isBlock]} {
+      lappend pending {*}[pins_of $cell 0]
     }
   }
-  return $leaves
+  return $found
 }
 
-# the tree builder renames nets, so the source is found again by its driver
-proc source_net {source} {
-  lassign $source kind object pin_name
-  if {$kind eq "bterm"} {
-    return [[[ord::get_db_block] findBTerm $object] getNet]
-  }
-  return [[$object findITerm $pin_name] getNet]
-}
-
-dict for {name source} $sram_clocks {
+estimate_parasitics -placement
+set clock_pins [arrivals */CLK]
+set taps [tree_taps $register_root $clock_pins [arrivals {clkbuf_*/A delaybuf_*/A}]]
+set dbu [$block getDbUnitsPerMicron]
+foreach name $sram_clocks {
   set inst [$block findInst $name]
+  set launch {}
+  foreach clock [launching_flops $inst] {
+    if {[dict exists $clock_pins $clock]} {
+      lappend launch [dict get $clock_pins $clock]
+    }
+  }
+  if {![llength $launch]} {
+    error "no clocked flop launches the inputs of $name"
+  }
+  set wanted [expr {[tcl::mathfunc::min {*}$launch] - $sram_clock_lead}]
   set pin [$inst findITerm $sram_clock_pin]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  set best_distance 1e30
-  set net [source_net $source]
-  foreach leaf [leaf_buffers $net] {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net time tx ty
+    set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
+    set cost [expr {abs($time - $wanted) + $gate_tap_ps_per_um * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_time $time
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "no leaf buffer under [$net getName] for $name"
-  }
-  set tap [[lindex [pins_of $best 0] 0] getNet]
-  $pin connect $tap
-  puts [format "%s clocked from %s, input of %s (%.1f um away)" $name [$tap getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  $pin connect $best
+  puts [format "%s clocked from %s, about %.1f ps against %.1f ps wanted (%.1f um away)" $name \
+    [$best getName] $best_time $wanted $best_distance]
 }
 
 # legal placement of the tree

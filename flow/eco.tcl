@@ -9,19 +9,33 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # parasitics of the routed wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_before.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_before.spef
+  read_spef -corner $corner $build/routed.spef
 }
 report_timing_summary $build/eco_before_timing.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/eco_before_electrical.rpt
 
-# cells as the router left them
+# cells and net pins as the router left them
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # slew, capacitance, setup and hold against the extracted parasitics
@@ -30,10 +44,24 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# only new and resized cells move
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+  }
+}
 detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# wires of every net whose pins were added, resized or moved are routed again
+# wires of every net whose pins were added, removed, resized or moved are routed again
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -44,6 +72,14 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set changed $net 1
       }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed $net]} {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $net 1
     }
   }
 }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] late_settings.tcl]
 
-read_layout routed.odb {ss ff}
+read_layout eco.odb {ss ff}
 set ::clock_tree_built 1
 read_constraints
 global_connect

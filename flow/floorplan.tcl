@@ -133,7 +133,10 @@ set middle_y [snap_up $band_top $macro_grid_y]
 place_pair [lindex $stores 0] [lindex $stores 1] $stores_west $north_y
 place_pair [lindex $vertex_banks 0] [lindex $vertex_banks 1] $north_west $middle_y
 place_pair [lindex $edge_banks 0] [lindex $edge_banks 1] $edges $middle_y
-place_pair [lindex $edge_banks 2] [lindex $edge_banks 3] $edges [expr {$middle_y + [height [lindex $edge_banks 0]]}]
+# the upper pair stands clear of the lower one, whose top edge otherwise sits within M4 spacing of
+# the upper pair's lowest pin wires (run R3)
+set upper_y [snap_up [expr {$middle_y + [height [lindex $edge_banks 0]] + 2 * $macro_halo}] $macro_grid_y]
+place_pair [lindex $edge_banks 2] [lindex $edge_banks 3] $edges $upper_y
 place_pair [lindex $vertex_banks 4] [lindex $vertex_banks 5] $north_east $middle_y
 place_pair [lindex $stores 2] [lindex $stores 3] $stores_east $north_y
 

@@ -16,7 +16,7 @@ FLOW_LATE = flow/late_settings.tcl $(FLOW_COMMON)
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: synth floorplan scan pdn place_global stitch place floorplan-check congestion \
-  clock_tree cts route_global route eco final gds views FORCE
+  clock_tree cts route_global route extract eco final gds views FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -30,6 +30,7 @@ clock_tree: $(BUILD)/clock_tree.odb
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
 route: $(BUILD)/routed.odb
+extract: $(BUILD)/routed.spef
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -51,6 +52,7 @@ INPUTS_clock_tree = flow/cts.tcl $(FLOW_LATE)
 INPUTS_cts_repair = flow/cts_repair.tcl $(FLOW_LATE)
 INPUTS_route_global = flow/route.tcl $(FLOW_LATE)
 INPUTS_route = flow/route_detail.tcl $(FLOW_LATE)
+INPUTS_extract = flow/extract.tcl $(FLOW_LATE)
 INPUTS_eco = flow/eco.tcl $(FLOW_LATE)
 INPUTS_final = flow/final.tcl $(FLOW_LATE)
 INPUTS_gds = flow/gds.py
@@ -101,12 +103,15 @@ $(BUILD)/routed.odb: $(BUILD)/route_global.odb $(BUILD)/inputs/route.sum
 	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit \
 	  -log $(BUILD)/route.log flow/route_detail.tcl
 
-# repair against extracted parasitics on the routed database; not yet part of the chain to final.odb,
-# because its detailed route has not converged (runs/r3_clock_tree_route.rst)
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/inputs/eco.sum
+# repair against the parasitics extracted from the routed database, and a route of the nets it touched
+$(BUILD)/routed.spef: $(BUILD)/routed.odb $(BUILD)/inputs/extract.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
+
+# its router, at 8 threads, peaked near 45 GB on a route that starts clean (run R3)
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/inputs/eco.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb $(BUILD)/inputs/final.sum
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/inputs/final.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/inputs/gds.sum

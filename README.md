@@ -78,8 +78,8 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command of CI: vector check, `signoff run --only lock,design,bench,mutants,coverage`, the flow to the placed database, `signoff run --early` on it and the floorplan check |
 | `make place` | synthesis to detailed placement in `build/rinca_ufd/` |
-| `make final` | on to the clock tree, repair, global and detailed routing, fill and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
-| `make eco` | repair against the extracted parasitics of the routed database and a route of the touched nets (`eco.odb`); outside the chain to `final.odb` until its detailed route converges (run R3) |
+| `make final` | on to the clock tree, repair, global and detailed routing, fill, the ECO and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
+| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics and a route of the nets that the repair touched (`eco.odb`), from which `final.odb` is written |
 | `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own), netlist, SPEF and the SDC of both modes |
 | `make signoff` | everything above from the committed files, then `signoff run signoff/rinca_ufd.toml` in full and the project's own checks: `scan-shift` (every chain of the final netlist shifted in Icarus), `four-state` (no control output unknown after reset, Icarus) and `targets` (utilization, outline, SLVT share, clock latency, SRAM clock lead, pin sides, hop and feedthrough stages in routed timing); it passes when every miss is listed in `signoff/pending` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
