@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include scripts/netsim.mk
 include scripts/targets.mk
+include scripts/bus_plan.mk
 include model/murphi/murphi.mk
 
 # what CI runs at every landing
@@ -40,7 +41,7 @@ OWN_CHECKS = scan-shift four-state targets
 # --record after a change that moves the main figures, then commit runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/final.gds views $(BUILD)/bus_plan.rst
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do \

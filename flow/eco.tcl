@@ -15,27 +15,10 @@ foreach corner {ss ff} {
 report_timing_summary $build/eco_before_timing.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/eco_before_electrical.rpt
 
-# cells and net pins as the router left them
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+# cells as the router left them
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # slew, capacitance, setup and hold against the extracted parasitics
@@ -49,7 +32,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend moved $inst
@@ -61,43 +44,24 @@ foreach inst $moved {
 }
 check_placement -verbose
 
-# wires of every net whose pins were added, removed, resized or moved are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed $net 1
-      }
-    }
-  }
-}
+# every wire is routed again on the updated guides
+# a route of the touched nets alone stopped in its third pass with DRT-1231 (no access point) on
+# the scan input of a flop that the repair had not touched (trial on run R3's database), and each
+# pass of that route took as long as a pass over the whole block
+global_route -end_incremental -congestion_report_file [file normalize $build/eco_congestion.rpt]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed $net]} {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      dict set changed $net 1
-    }
-  }
-}
-foreach net [dict keys $changed] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "[dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file [file normalize $build/eco_congestion.rpt]
 
-# fill after the route, so that the router sees only the cells
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+# fill before detailed routing, so that the router sees every cell
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
@@ -106,6 +70,9 @@ foreach net [$block getNets] {
 }
 if {$unrouted} {
   error "$unrouted nets have no wires after the eco"
+}
+if {[check_antennas -report_file $build/eco_antennas.rpt]} {
+  error "antenna violations after the eco"
 }
 check_slvt_share
 
