@@ -12,14 +12,15 @@ run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow D
 R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709 30,360
 R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232 30,458
 R3  8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296 32,176
+R4  34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0        122,364 32,143
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
 figure, was not run on R1. WNS, TNS and hold are the figures after detailed
-placement for R1 and R2. For R3 they are sign-off's, in the func mode with
+placement for R1 and R2. For R3 and R4 they are sign-off's, in the func mode with
 extracted parasitics and propagated clocks (setup at SS, hold at FF), and the
-DRC column gives the router's markers; the KLayout deck found none beyond the
+DRC column gives the router's markers (R4: after the ECO's route); the KLayout deck found none beyond the
 rules that stock blocks break.
 
 Records:
@@ -36,6 +37,8 @@ Records:
   excluded and those still open.
 * ``r3_clock_tree_route.rst``: the clock tree, routing and the first full
   sign-off run, with its failures.
+* ``r4_frozen_rtl.rst``: the frozen RTL through the whole flow with the ECO,
+  in one ``make signoff`` from a clean clone, and the cause of its setup miss.
 
 CI rehearsal
 ------------

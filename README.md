@@ -9,42 +9,56 @@ slide. It also carries the control plane's 265-bit sequencer bus from its west
 edge to its east edge. The block is written in SystemVerilog and implemented in
 ASAP7 at 900 MHz with the project's own Yosys and OpenROAD flow.
 
-![routed slice, run R3](runs/final.png)
+![routed slice, run R4](runs/final.png)
 
-The slice is **not signed off**. It has been taken to a routed database and a
-GDS, and the full sign-off run on it (run R3) ends in SIGNOFF FAIL: setup
-misses by 63 ps at SS on the engines' request and grant paths, one routed net
-breaks the slew limit, the correction registers sit 6 ps outside the port
-skew window, two M4 spacing markers remain beside the edge banks, and the
-slide time misses its target. Every miss stands in `signoff/pending` with its
-figure. The RTL is not frozen yet: the setup miss calls for an RTL change in
-the crossbar grant path first.
+The slice is **not signed off**. Run R4 took the frozen RTL from synthesis
+through the ECO to the GDS and the full sign-off in one `make signoff` from a
+clean clone, and ended in SIGNOFF FAIL: setup misses by 208 ps at SS inside
+the peel lanes' graph stage, 54 pins break the slew limit, the correction
+registers sit up to 7 ps outside the port skew window, and the slide time
+misses its target. Hold, DRC, LVS, routing and IR drop pass. Every miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup WNS -63.1 ps, TNS -10.9 ns (open) | sign-off, run R3 |
-| hold at FF | no miss | -2.0 ps at 3 endpoints (open) | sign-off, run R3 |
-| scan shift at 100 MHz | no miss | setup met; hold -2.0 ps at 3 endpoints (open) | sign-off timing, run R3, with the shift constraints holding both resets released |
-| slide cycles, uncorrelated events at 3% | at most 15,300 | 23,813 (open) | bench `test=workload`, commit bd1c369 |
-| find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; stage 4 to 5 misses by 20.2 ps in routed timing | bench, and target check on run R3 |
-| feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (391, 589 and 500 ps of slack) | bench, and target check on run R3 |
-| flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R3 |
-| coverage | 90% of lines and branches | 99.80% and 99.48% | sign-off, run R3 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off, run R3 |
-| equivalence, crossings, structure | pass | pass | sign-off, run R3 |
-| planned size | about 52,000 cells | 104,096 synthesized cells, 124,296 placed (taps, fill aside) | sign-off, run R3 |
-| utilization at the floorplan | 48% | 48.01%, core 345.33 x 172.80 um, die 349.65 x 177.12 um | target check, run R3 |
-| SLVT share | at most 32% of cells | 5.1% | target check, run R3 |
-| signal layers | M2 to M7 | M2 to M7, none on M8 and M9 | sign-off routing, run R3 |
-| routing, DRC, LVS | clean | 2 router markers (M4 spacing); DRC and LVS pass | sign-off, run R3 |
-| static IR drop | 3% a rail | 1.93% (13.5 mV) at 114.0 mW, SRAM power from the estimates | sign-off, run R3 |
-| clock | port registers within 55.6 ps of the mean | 61.5 ps (open); mean arrival 321 ps, skew 111 ps at SS | sign-off, run R3 |
-| SRAM clock lead | about 40 ps ahead | -73.0 to 19.0 ps at SS (open) | target check, run R3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup WNS -207.9 ps, TNS -9.1 ns (open) | sign-off, run R4 |
+| hold at FF | no miss | 5.2 ps of slack | sign-off, run R4 |
+| scan shift at 100 MHz | no miss | setup 542 ps and hold 5.2 ps of slack | sign-off, run R4 |
+| slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open) | bench `test=workload`, run R4 |
+| find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; every stage meets 1.111 ns in routed timing (stage 4 to 5 by 2.9 ps) | bench, and target check on run R4 |
+| feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (476, 577 and 471 ps of slack) | bench, and target check on run R4 |
+| flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R4 |
+| coverage | 90% of lines and branches | 99.80% and 99.48% | sign-off, run R4 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off, run R4 |
+| equivalence, crossings, structure | pass | pass | sign-off, run R4 |
+| planned size | about 52,000 cells | 104,669 synthesized cells, 122,364 placed (taps, fill aside) | sign-off, run R4 |
+| utilization at the floorplan | 48% | 48.01%, core 347.22 x 172.80 um, die 351.54 x 177.12 um | target check, run R4 |
+| SLVT share | at most 32% of cells | 3.5% | target check, run R4 |
+| signal layers | M2 to M7 | M2 to M7, none on M8 and M9 | sign-off routing, run R4 |
+| routing, DRC, LVS | clean | no router markers; DRC and LVS pass | sign-off, run R4 |
+| slew | 320 ps | 54 pins over at SS, worst 398 ps (open) | sign-off, run R4 |
+| static IR drop | 3% a rail | 2.57% (18.0 mV) at 114.6 mW, SRAM power from the estimates | sign-off, run R4 |
+| clock | port registers within 55.6 ps of the mean | 63.0 ps at SS (open); mean arrival 322 ps, skew 133 ps at SS | sign-off, run R4 |
+| SRAM clock lead | about 40 ps ahead | -46.7 to 41.4 ps at SS (open) | target check, run R4 |
 
 Run records and their diagnosis are in `runs/`. The open items are listed in
-`signoff/pending`.
+`signoff/pending`. The bus plan (`doc/bus_plan.rst`, written by
+`scripts/bus_plan.tcl` from run R4's extracted database) gives the stations,
+layers, repeaters, routed length and worst slack of each segment of the
+feedthrough, the syndrome and correction buses and the crossbar to each bank.
+
+## RTL freeze
+
+The RTL is frozen at commit 1b7f683, which put a spare register behind each
+engine's address register so that the crossbar's grant no longer reaches the
+engine contexts in the same cycle. At that commit the synthesized netlist has
+13,159.2 um2 of standard cells and 15,641.0 um2 of SRAM macros (the
+floorplan's reading in run R4). At 48% utilization as a 2:1 rectangle this
+gives a core of 347.22 x 172.80 um and a die of 351.54 x 177.12 um. Any later
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 ## Layout of the repository
 
@@ -79,9 +93,10 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 | `make ci` | the test command of CI: vector check, `signoff run --only lock,design,bench,mutants,coverage`, the flow to the placed database, `signoff run --early` on it and the floorplan check |
 | `make place` | synthesis to detailed placement in `build/rinca_ufd/` |
 | `make final` | on to the clock tree, repair, global and detailed routing, fill, the ECO and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
-| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics and a route of the nets that the repair touched (`eco.odb`), from which `final.odb` is written |
+| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and a second detailed route of every net on the updated guides (`eco.odb`), from which `final.odb` is written |
+| `make bus-plan` | the bus plan of the feedthrough, the syndrome and correction buses and the crossbar to each bank, from the final database and its SPEF (`bus_plan.rst`) |
 | `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own), netlist, SPEF and the SDC of both modes |
-| `make signoff` | everything above from the committed files, then `signoff run signoff/rinca_ufd.toml` in full and the project's own checks: `scan-shift` (every chain of the final netlist shifted in Icarus), `four-state` (no control output unknown after reset, Icarus) and `targets` (utilization, outline, SLVT share, clock latency, SRAM clock lead, pin sides, hop and feedthrough stages in routed timing); it passes when every miss is listed in `signoff/pending` |
+| `make signoff` | everything above from the committed files (the bus plan too), then `signoff run signoff/rinca_ufd.toml` in full and the project's own checks: `scan-shift` (every chain of the final netlist shifted in Icarus), `four-state` (no control output unknown after reset, Icarus) and `targets` (utilization, outline, SLVT share, clock latency, SRAM clock lead, pin sides, hop and feedthrough stages in routed timing); it passes when every miss is listed in `signoff/pending` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make vectors` | writes `tests/cases` again from the model |
 
