@@ -219,6 +219,11 @@ unit                function                                                    
 ``ufd_graph``       neighbour, edge and age arithmetic (combinational)            none
 =================== ============================================================ ======================================
 
+``ufd_graph`` is made of ``ufd_graph_decode``, which finds a vertex's place in
+the graph by table, and ``ufd_graph_select``, which picks the edge in one
+direction. The engines use ``ufd_graph`` whole, and the peel lanes put a
+register between its two parts.
+
 The wrappers ``ufd_sram_64x256``, ``ufd_sram_256x64``, ``ufd_sram_128x64`` and
 ``ufd_sram_256x128`` hold the kit macros (instance ``u_macro``).
 ``ufd_clock_gate`` holds ``ICGx1_ASAP7_75t_L`` with its test enable on
@@ -452,6 +457,18 @@ responses in order, and the lane issues its VISITs in the order of the EREAD
 responses, so its records come out in the order of the search. The scan passes
 over the tree edge of each vertex.
 
+A lane's graph stage is a pipeline of three registers that advance together.
+The scan register holds the vertex and the direction whose edge is examined,
+and steps one direction a cycle. The decode register holds the vertex's place
+in the graph (its check, row and edge flags, slot base, age and neighbours in
+time), found by table from the vertex index. The probe register holds the
+edge's results: whether the edge exists, whether it is a boundary edge, the far
+vertex, the edge address, the reverse direction and the flip decision. The
+lane decides from the probe register whether an edge is read, so none of its
+control waits on the graph logic. A record's first edge reaches the staging
+queue two cycles after the record, and the scan still moves one direction a
+cycle.
+
 It then reads the records back in reverse, starting at the last record whose
 vertex held a defect when it was visited, since no later record has a defect
 below it, and READs each vertex. A vertex with
@@ -459,7 +476,8 @@ its defect set flips its tree edge and TOGGLEs its parent. A lane issues no
 READ of a vertex while a TOGGLE to it may still be decided by an access in
 flight (hazard check). The root's residue goes to the boundary along the path
 from the boundary vertex, which the lane walks by READs of the tree
-directions. The root keeps a defect exactly when the cluster holds an odd
+directions. Each step of that walk waits two cycles after the READ returns
+the direction, while the decode and probe registers load. The root keeps a defect exactly when the cluster holds an odd
 number of defects, which the lane counts from its VISIT responses, so it does
 not read the root. A lane whose root keeps a defect with no boundary edge
 raises a peel error instead, and the peeler passes each lane's error on as one

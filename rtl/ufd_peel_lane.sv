@@ -55,10 +55,11 @@ module ufd_peel_lane
   localparam logic [1:0] PHASE_REVERSE = 2'd2;
   localparam logic [1:0] PHASE_RESIDUE = 2'd3;
 
-  localparam logic [1:0] STEP_READ = 2'd0;
-  localparam logic [1:0] STEP_WAIT = 2'd1;
-  localparam logic [1:0] STEP_FLIP = 2'd2;
-  localparam logic [1:0] STEP_NEXT = 2'd3;
+  localparam logic [2:0] STEP_READ = 3'd0;
+  localparam logic [2:0] STEP_WAIT = 3'd1;
+  localparam logic [2:0] STEP_DECODE = 3'd2;
+  localparam logic [2:0] STEP_EVAL = 3'd3;
+  localparam logic [2:0] STEP_FLIP = 3'd4;
 
   localparam logic [1:0] KIND_VISIT = 2'd1;
   localparam logic [1:0] KIND_READ = 2'd2;
@@ -67,7 +68,7 @@ module ufd_peel_lane
   localparam logic [1:0] EDGE_FULL = 2'd2;
 
   logic [1:0]             phase;
-  logic [1:0]             step;
+  logic [2:0]             step;
   logic [VERTEX_BITS-1:0] root;
   logic                   searching;
   logic                   reversing;
@@ -93,25 +94,43 @@ module ufd_peel_lane
   logic [EDGE_BITS-1:0]   edge_index;
   logic [QUBIT_BITS-1:0]  edge_qubit;
   logic [CHECK_BITS-1:0]  edge_check;
-  logic [SLOT_BITS-1:0]   vertex_age;
   logic [SLOT_BITS-1:0]   edge_age;
   logic [2:0]             edge_reverse;
+  graph_place_t           graph_place;
 
-  ufd_graph u_graph (
-    .vertex     (graph_vertex),
-    .dir        (graph_dir),
-    .base_slot  (base_slot),
+  ufd_graph_decode u_decode (
+    .vertex    (graph_vertex),
+    .base_slot (base_slot),
+    .place     (graph_place)
+  );
+
+  // decode register: the vertex's place in the graph, one cycle behind the scan
+  logic         decode_valid;
+  logic         decode_load;
+  graph_place_t decode_place;
+  logic [2:0]   decode_dir;
+
+  always_ff @(posedge clk) begin
+    if (decode_load) begin
+      decode_place <= graph_place;
+      decode_dir <= graph_dir;
+    end
+  end
+
+  ufd_graph_select u_select (
+    .place      (decode_place),
+    .dir        (decode_dir),
     .exists     (edge_exists),
     .boundary   (edge_boundary),
     .time_edge  (edge_time),
     .neighbour  (edge_neighbour),
     .edge_index (edge_index),
     .qubit      (edge_qubit),
-    .check      (edge_check),
-    .age        (vertex_age),
     .edge_age   (edge_age),
     .reverse    (edge_reverse)
   );
+
+  assign edge_check = decode_place.check;
 
   // flip decision
   logic                  below_commit;
@@ -123,6 +142,21 @@ module ufd_peel_lane
   assign flip_space = !edge_time && below_commit;
   assign flip_carry = edge_time && !final_slide && edge_age == 6'd16;
   assign flip_index = flip_carry ? QUBIT_BITS'(edge_check) : edge_qubit;
+
+  // probe register: the edge's results, one cycle behind the decode register, so that no
+  // control decision of the lane waits on the graph logic in the cycle that computes it
+  logic                   probe_valid;
+  logic                   probe_load;
+  logic [VERTEX_BITS-1:0] probe_vertex;
+  logic [2:0]             probe_dir;
+  logic                   probe_exists;
+  logic                   probe_boundary;
+  logic [VERTEX_BITS-1:0] probe_neighbour;
+  logic [EDGE_BITS-1:0]   probe_index;
+  logic [2:0]             probe_reverse;
+  logic                   probe_space;
+  logic                   probe_carry;
+  logic [QUBIT_BITS-1:0]  probe_flip_index;
 
   // vertex result register
   logic                    result_valid;
@@ -235,7 +269,6 @@ module ufd_peel_lane
   // neighbour scan and reverse stream
   logic [VISIT_BITS:0] credit;
   logic                credit_ok;
-  logic                graph_use;
   logic                graph_step;
   logic                graph_last;
   logic                graph_load;
@@ -246,12 +279,16 @@ module ufd_peel_lane
   logic [2:0]          first_dir;
   logic [2:0]          next_dir;
 
+  logic                probe_use;
+  logic                probe_free;
+
   // only the first full boundary edge counts, so later ones are not read
-  assign edge_wanted = edge_exists && !(edge_boundary && boundary_found);
-  assign graph_use = graph_valid && (reversing || edge_wanted);
+  assign edge_wanted = probe_exists && !(probe_boundary && boundary_found);
+  assign probe_use = probe_valid && (reversing || edge_wanted);
   assign credit_ok = credit < (VISIT_BITS+1)'(VISIT_DEPTH);
-  assign staged_push = graph_use && staged_space && credit_ok;
-  assign graph_step = graph_valid && (!graph_use || staged_push);
+  assign staged_push = probe_use && staged_space && credit_ok;
+  assign probe_free = !probe_valid || !probe_use || staged_push;
+  assign graph_step = graph_valid && probe_free;
   assign graph_free = !graph_valid || (graph_step && graph_last);
   assign graph_load = record_ready && graph_free;
 
@@ -271,6 +308,36 @@ module ufd_peel_lane
       graph_valid <= 1'b1;
     else if (graph_step && graph_last)
       graph_valid <= 1'b0;
+  end
+
+  // the scan, decode and probe registers advance together whenever the probe is free; in
+  // the residue walk both follow the scan every cycle, and the walk waits two cycles for them
+  assign decode_load = graph_step || phase == PHASE_RESIDUE;
+  assign probe_load = (probe_free && decode_valid) || phase == PHASE_RESIDUE;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      decode_valid <= 1'b0;
+      probe_valid <= 1'b0;
+    end else if (probe_free) begin
+      decode_valid <= graph_valid;
+      probe_valid <= decode_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_load) begin
+      probe_vertex <= decode_place.vertex;
+      probe_dir <= decode_dir;
+      probe_exists <= edge_exists;
+      probe_boundary <= edge_boundary;
+      probe_neighbour <= edge_neighbour;
+      probe_index <= edge_index;
+      probe_reverse <= edge_reverse;
+      probe_space <= flip_space;
+      probe_carry <= flip_carry;
+      probe_flip_index <= flip_index;
+    end
   end
 
   // late selects only enable the counters, which step by one adder each
@@ -607,12 +674,12 @@ module ufd_peel_lane
 
   always_ff @(posedge clk) begin
     if (staged_push) begin
-      staged_addr[staged_write] <= reversing ? ADDR_BITS'(graph_vertex) : edge_index;
-      staged_vertex[staged_write] <= edge_boundary ? graph_vertex : edge_neighbour;
-      staged_dir[staged_write] <= edge_boundary ? graph_dir : edge_reverse;
-      staged_boundary[staged_write] <= edge_boundary;
-      staged_flip[staged_write] <= {flip_carry, flip_space};
-      staged_index[staged_write] <= flip_index;
+      staged_addr[staged_write] <= reversing ? ADDR_BITS'(probe_vertex) : probe_index;
+      staged_vertex[staged_write] <= probe_boundary ? probe_vertex : probe_neighbour;
+      staged_dir[staged_write] <= probe_boundary ? probe_dir : probe_reverse;
+      staged_boundary[staged_write] <= probe_boundary;
+      staged_flip[staged_write] <= {probe_carry, probe_space};
+      staged_index[staged_write] <= probe_flip_index;
     end
   end
 
@@ -633,8 +700,8 @@ module ufd_peel_lane
       graph_dir <= boundary_dir;
     end else if (phase == PHASE_RESIDUE && step == STEP_WAIT && result_read) begin
       graph_dir <= result_rank;
-    end else if (phase == PHASE_RESIDUE && step == STEP_FLIP && !edge_boundary) begin
-      graph_vertex <= edge_neighbour;
+    end else if (phase == PHASE_RESIDUE && step == STEP_FLIP && !probe_boundary) begin
+      graph_vertex <= probe_neighbour;
     end
   end
 
@@ -738,7 +805,7 @@ module ufd_peel_lane
   // phase ends
   logic queues_empty;
 
-  assign queues_empty = !graph_valid && staged_count == '0 && visit_count == '0;
+  assign queues_empty = !graph_valid && !decode_valid && !probe_valid && staged_count == '0 && visit_count == '0;
   assign search_done = head == tail && queues_empty && vertex_pending == '0 && edge_pending == '0;
   assign reverse_done = head == '0 && queues_empty && slot_busy == '0;
 
@@ -766,7 +833,7 @@ module ufd_peel_lane
         PHASE_REVERSE: begin
           if (reverse_done && residue_walk) begin
             phase <= PHASE_RESIDUE;
-            step <= STEP_FLIP;
+            step <= STEP_DECODE;
           end else if (reverse_done) begin
             phase <= PHASE_IDLE;
           end
@@ -779,13 +846,16 @@ module ufd_peel_lane
             end
             STEP_WAIT: begin
               if (result_read)
-                step <= STEP_FLIP;
+                step <= STEP_DECODE;
             end
-            STEP_FLIP: begin
-              step <= STEP_NEXT;
+            STEP_DECODE: begin
+              step <= STEP_EVAL;
+            end
+            STEP_EVAL: begin
+              step <= STEP_FLIP;
             end
             default: begin
-              if (graph_vertex == root)
+              if ((probe_boundary ? graph_vertex : probe_neighbour) == root)
                 phase <= PHASE_IDLE;
               else
                 step <= STEP_READ;
@@ -811,8 +881,8 @@ module ufd_peel_lane
       carry_valid <= 1'b0;
       peel_error <= 1'b0;
     end else begin
-      flip_valid <= (reverse_flip && result_flip[0]) || (residue_flip && flip_space);
-      carry_valid <= (reverse_flip && result_flip[1]) || (residue_flip && flip_carry);
+      flip_valid <= (reverse_flip && result_flip[0]) || (residue_flip && probe_space);
+      carry_valid <= (reverse_flip && result_flip[1]) || (residue_flip && probe_carry);
       peel_error <= residue_error;
     end
   end
@@ -822,8 +892,8 @@ module ufd_peel_lane
       flip_qubit <= result_index;
       carry_check <= result_index[CHECK_BITS-1:0];
     end else if (residue_flip) begin
-      flip_qubit <= flip_index;
-      carry_check <= flip_index[CHECK_BITS-1:0];
+      flip_qubit <= probe_flip_index;
+      carry_check <= probe_flip_index[CHECK_BITS-1:0];
     end
   end
 

@@ -78,6 +78,22 @@ package ufd_pkg;
     return op[3] & op[2];
   endfunction
 
+  // a vertex's place in the graph, ahead of the direction select
+  typedef struct packed {
+    logic [12:0] vertex;
+    logic [7:0]  check;
+    logic        west_edge;
+    logic        east_edge;
+    logic        north_row;
+    logic        south_row;
+    logic        odd_row;
+    logic [8:0]  qubit_north;
+    logic [13:0] space_base;
+    logic [5:0]  age;
+    logic [12:0] past_vertex;
+    logic [12:0] future_vertex;
+  } graph_place_t;
+
   function automatic logic op_writes(input logic [3:0] op);
     return (op != OP_READ) && (op != OP_EREAD);
   endfunction
