@@ -30,19 +30,21 @@ Survivors
 A later draw (commit bd1c369) caught 25 of 30. Mutant 25 masked engine 2's
 request for entries, which only slowed the slide while other engines ran. The
 engines run now also decodes a window with each engine alone (commit 644d8cd),
-and the check then passed with 26 of 30. These survivors stand, each a
-weakness of the bench:
+and the check then passed with 26 of 30. Five survivors stood. The run record on the
+survivors of the mutant check studies them with two more from a later draw.
+Two are now caught and three change no output:
 
 ============================================ =================================================
-mutant                                       why the bench does not see it
+mutant                                       outcome
 ============================================ =================================================
-engine context: ``regrow`` set in place of   extra re-pushes change only the list contents,
-cleared                                      not the full edges or the masks
-vertex bank 6: a divide-by-three input bit   not analysed yet
-inverted
-peeler: order of lent stores                 a different order of the lent stores still gives
-                                             a consistent record space
-frontier: hand-out rank comparison stuck     changes which engine takes which entry, which the
-                                             decoding does not depend on
-peel lane: direct record path disabled       a shortcut for speed only
+engine context: ``regrow`` set in place of   now caught, because each engine alone must
+cleared                                      decode a window in exactly engine 0's time
+vertex bank 6: a divide-by-three input bit   equivalent, since the step it feeds is selected
+inverted                                     only for vertices of 6,144 and above
+peeler: order of lent stores                 equivalent, since the range check it breaks fails
+                                             only for an index that lane 1's turn never has
+frontier: hand-out rank comparison stuck     equivalent, since it compares engine 0 with
+                                             itself, which is false either way
+peel lane: direct record path disabled       now caught by a bound on the cycles of the
+                                             second carry slide with engine 0 alone
 ============================================ =================================================

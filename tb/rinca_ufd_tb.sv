@@ -10,6 +10,11 @@ module rinca_ufd_tb;
   localparam int APB_MIN_CYCLES = 6;
   localparam int APB_TIMEOUT = 80;
   localparam int FT_LATENCY = 2;
+  localparam int HOP_CYCLES = 5;
+
+  // the second slide of the carry vectors, engine 0 alone from a core reset, took 1,009 cycles
+  // at commit c99debf; the bound adds 1% for changes that slow the decoder a little
+  localparam int CARRY_SLIDE_BOUND = 1019;
 
   // a slide releases its rounds and offers its mask at nearly the same time, in either order
   localparam int RELEASE_SLACK = 64;
@@ -1498,10 +1503,11 @@ module rinca_ufd_tb;
     // find hop
     read_register(ADDRESS_HOP, value);
     $display("FIGURE hop_cycles %0d", value[3:0]);
-    if (value[15:8] == 8'hFF && value[3:0] != 4'd0) begin
+    if (value[15:8] == 8'hFF && value[3:0] == 4'(HOP_CYCLES)) begin
       pass($sformatf("HOP %08h: every vertex bank reached, hop %0d cycles", value, value[3:0]));
     end else begin
-      fail($sformatf("HOP %08h: banks reached %08b, hop %0d cycles", value, value[15:8], value[3:0]));
+      fail($sformatf("HOP %08h: banks reached %08b, hop %0d cycles, an uncontended hop takes %0d", value, value[15:8],
+                     value[3:0], HOP_CYCLES));
     end
 
     read_register(ADDRESS_SLIDE_CYCLES, value);
@@ -1561,6 +1567,8 @@ module rinca_ufd_tb;
     logic [7:0] masks [3];
     int counts [3];
     logic [31:0] alone_cycles;
+    logic [31:0] engine_cycles;
+    logic [31:0] hop;
     logic [31:0] zero_cycles;
 
     masks = '{8'h01, 8'h03, ENGINE_MASK};
@@ -1583,14 +1591,28 @@ module rinca_ufd_tb;
       abandon_stream();
     end
 
-    // each engine alone decodes a window, so a mask bit that never reaches its engine hangs
+    // each engine alone decodes a window, so a mask bit that never reaches its engine hangs.
+    // the engines are copies and a lone engine meets no other requester at the banks or the
+    // frontier, so every engine takes exactly as long as engine 0
     for (int engine = 0; engine < ENGINES; engine++) begin
       core_reset();
       wait_pclk(6);
       write_register(ADDRESS_CTRL, {16'h0, 8'(1 << engine), 8'h01});
       play_prefix(WINDOW, 400000);
+      read_register(ADDRESS_SLIDE_CYCLES, engine_cycles);
+      read_register(ADDRESS_HOP, hop);
       if (engine == 0) begin
-        read_register(ADDRESS_SLIDE_CYCLES, alone_cycles);
+        alone_cycles = engine_cycles;
+        $display("FIGURE alone_slide_cycles %0d", alone_cycles);
+      end else if (engine_cycles == alone_cycles && engine_cycles != 32'd0) begin
+        pass($sformatf("engine %0d alone decodes in %0d cycles, as engine 0", engine, engine_cycles));
+      end else begin
+        fail($sformatf("engine %0d alone decodes in %0d cycles, engine 0 in %0d", engine, engine_cycles, alone_cycles));
+      end
+      if (hop[3:0] == 4'(HOP_CYCLES)) begin
+        pass($sformatf("HOP %08h with engine %0d alone", hop, engine));
+      end else begin
+        fail($sformatf("HOP %08h with engine %0d alone, an uncontended hop takes %0d cycles", hop, engine, HOP_CYCLES));
       end
       abandon_stream();
     end
@@ -1658,6 +1680,7 @@ module rinca_ufd_tb;
 
   task automatic test_directed();
     string names [$];
+    logic [31:0] value;
     start_up();
     ft_mode = FT_RANDOM;
     names = '{"boundary_rows"};
@@ -1668,6 +1691,22 @@ module rinca_ufd_tb;
     play_cases(names, 60000);
     names = '{"three_clusters"};
     play_cases(names, 60000);
+
+    // slide time, engine 0 alone from a core reset
+    core_reset();
+    wait_pclk(6);
+    write_register(ADDRESS_CTRL, 32'h0000_0101);
+    clear_case();
+    load_case("carry");
+    play_prefix(WINDOW + COMMIT, 60000);
+    read_register(ADDRESS_SLIDE_CYCLES, value);
+    $display("FIGURE carry_slide_cycles %0d", value[15:0]);
+    if (value[15:0] != 16'd0 && value[15:0] <= 16'(CARRY_SLIDE_BOUND)) begin
+      pass($sformatf("second carry slide in %0d cycles, within %0d", value[15:0], CARRY_SLIDE_BOUND));
+    end else begin
+      fail($sformatf("second carry slide in %0d cycles, bound %0d", value[15:0], CARRY_SLIDE_BOUND));
+    end
+    abandon_stream();
   endtask
 
   task automatic test_backpressure();
