@@ -146,7 +146,7 @@ proc tree_taps {register_root clock_pins buffer_pins} {
 # one pass measures the tree, then moves every gate; the second pass corrects for the loads that
 # the first one added to the taps
 proc place_gates {register_root} {
-  global gate_tap_ps_per_um
+  global gate_tap_ps_per_um gate_tap_limit
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
@@ -174,7 +174,12 @@ proc place_gates {register_root} {
   set old_nets {}
   set errors {}
   set nested 0
-  dict for {gate times} $gated {
+  # the gates with most flops choose first; a net takes at most gate_tap_limit gates and srams
+  set hung {}
+  set order [lsort -integer -decreasing -index 1 [lmap {gate times} $gated { list $gate [llength $times] }]]
+  foreach entry $order {
+    set gate [lindex $entry 0]
+    set times [dict get $gated $gate]
     set pin [$gate findITerm CLK]
     set old_net [$pin getNet]
     # a gate behind another gate keeps its place, since a move would bypass the outer gate
@@ -189,6 +194,9 @@ proc place_gates {register_root} {
     set best_cost 1e30
     foreach tap $taps {
       lassign $tap net time x y
+      if {[dict exists $hung $net] && [dict get $hung $net] >= $gate_tap_limit} {
+        continue
+      }
       set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
       set cost [expr {abs($time - $wanted) + $gate_tap_ps_per_um * $distance}]
       if {$cost < $best_cost} {
@@ -200,6 +208,7 @@ proc place_gates {register_root} {
     if {$best eq ""} {
       error "no register tree net for [$gate getName]"
     }
+    dict incr hung $best
     if {$best ne $old_net} {
       $pin disconnect
       $pin connect $best
@@ -286,6 +295,16 @@ estimate_parasitics -placement
 set clock_pins [arrivals */CLK]
 set taps [tree_taps $register_root $clock_pins [arrivals {clkbuf_*/A delaybuf_*/A}]]
 set dbu [$block getDbUnitsPerMicron]
+# the gates already hung on each net count against its limit
+set hung {}
+foreach tap $taps {
+  set net [lindex $tap 0]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
+      dict incr hung $net
+    }
+  }
+}
 foreach name $sram_clocks {
   set inst [$block findInst $name]
   set launch {}
@@ -306,6 +325,9 @@ foreach name $sram_clocks {
   set best_cost 1e30
   foreach tap $taps {
     lassign $tap net time tx ty
+    if {[dict exists $hung $net] && [dict get $hung $net] >= $gate_tap_limit} {
+      continue
+    }
     set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
     set cost [expr {abs($time - $wanted) + $gate_tap_ps_per_um * $distance}]
     if {$cost < $best_cost} {
@@ -315,7 +337,11 @@ foreach name $sram_clocks {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "no register tree net for $name"
+  }
   $pin connect $best
+  dict incr hung $best
   puts [format "%s clocked from %s, about %.1f ps against %.1f ps wanted (%.1f um away)" $name \
     [$best getName] $best_time $wanted $best_distance]
 }

@@ -6,6 +6,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set register_tree_net clk_regs
 # a clock gate takes the register tree net that best meets its arrival, counting 0.3 ps a micron of wire
 set gate_tap_ps_per_um 0.3
+# at most six gates and srams hang on one register tree net: in run R4, 27 gates and three srams
+# on one level-3 net gave it 174 fF and a 207 ps slew, and put its flops 60 to 100 ps behind the rest
+set gate_tap_limit 6
 # the srams need about 50 ps of hold on their inputs; the clock pin leads the launching flops
 set sram_clock_lead 40
 # hold margin in ps over the sdc's uncertainty, against the gap between the flow's parasitics and extraction
