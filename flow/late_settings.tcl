@@ -15,6 +15,12 @@ set sram_clock_lead 40
 set hold_margin 10
 set hold_buffer_percent 30
 
+# eco
+# the liberty's default slew limit, which sign-off applies; far loads are buffered down to 85% of it
+set max_slew_limit 320e-12
+set far_slew_margin 0.15
+set far_buffer BUFx4_ASAP7_75t_L
+
 # routing and finish
 # decap fills the gaps first, plain fillers the last sites; each flavour has its own, for the implant
 # of the rows beside it
