@@ -372,9 +372,11 @@ module ufd_peel_lane
     logic [VERTEX_BITS-1:0] entry_vertex;
     logic [2:0]             entry_dir;
 
+    // the entry under the write pointer also loads on a bypassed VISIT, which leaves the
+    // count unchanged, so the gate's enable does not wait on the crossbar's grant
     ufd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (visit_push && visit_write == VISIT_BITS'(entry)),
+      .enable      (visit_found && visit_write == VISIT_BITS'(entry)),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
