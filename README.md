@@ -60,6 +60,17 @@ gives a core of 347.22 x 172.80 um and a die of 351.54 x 177.12 um. Any later
 RTL change needs a reason from a report, a review or a failing test, named in
 its commit message.
 
+Changes since the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| c99debf | each peel lane registers the graph decode and the edge results (decode and probe registers) | run R4's sign-off: 173 of the 230 failing setup endpoints start at a lane's `graph_vertex` |
+| bc1fa21 | the visit queue's clock gates load on every full edge result, so their enable no longer waits on the crossbar grant | trial R6 at global route: its nine failing endpoints are those enables |
+
+Both keep every flip mask, and the bench's slide takes 23,755 cycles (23,718
+at the freeze). Neither has been through the full flow yet: R6 took the first
+to global route only.
+
 ## Layout of the repository
 
 | folder | contents |
