@@ -13,15 +13,20 @@ R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  n
 R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232 30,458
 R3  8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296 32,176
 R4  34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0        122,364 32,143
+R5  569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0        122,365 32,142
+R6  3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923 30,502
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
 figure, was not run on R1. WNS, TNS and hold are the figures after detailed
-placement for R1 and R2. For R3 and R4 they are sign-off's, in the func mode with
-extracted parasitics and propagated clocks (setup at SS, hold at FF), and the
-DRC column gives the router's markers (R4: after the ECO's route); the KLayout deck found none beyond the
-rules that stock blocks break.
+placement for R1 and R2. For R3, R4 and R5 they are sign-off's, in the func
+mode with extracted parasitics and propagated clocks (setup at SS, hold at
+FF), and the DRC column gives the router's markers (R4 and R5: after the
+ECO's route); the KLayout deck found none beyond the rules that stock blocks
+break. R6 is a trial at 6 threads: its figures are the flow's own after repair
+at global route, its cells the detailed placer's count there, and its area
+the design area at placement.
 
 Records:
 
@@ -39,6 +44,12 @@ Records:
   sign-off run, with its failures.
 * ``r4_frozen_rtl.rst``: the frozen RTL through the whole flow with the ECO,
   in one ``make signoff`` from a clean clone, and the cause of its setup miss.
+* ``r5_clean_signoff.rst``: R4's commit again, in one ``make signoff`` from a
+  clean clone with no change during the run.
+* ``r6_graph_stage_trial.rst``: the peel lanes' decode and probe registers and
+  the tap limit of the clock tree, tried to global route.
+* ``mutant_survivors.rst``: what each surviving mutant does, and the bench
+  checks that now catch three of them.
 
 CI rehearsal
 ------------

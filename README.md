@@ -9,39 +9,43 @@ slide. It also carries the control plane's 265-bit sequencer bus from its west
 edge to its east edge. The block is written in SystemVerilog and implemented in
 ASAP7 at 900 MHz with the project's own Yosys and OpenROAD flow.
 
-![routed slice, run R4](runs/final.png)
+![routed slice, run R5](runs/final.png)
 
-The slice is **not signed off**. Run R4 took the frozen RTL from synthesis
-through the ECO to the GDS and the full sign-off in one `make signoff` from a
-clean clone, and ended in SIGNOFF FAIL: setup misses by 208 ps at SS inside
-the peel lanes' graph stage, 54 pins break the slew limit, the correction
-registers sit up to 7 ps outside the port skew window, and the slide time
-misses its target. Hold, DRC, LVS, routing and IR drop pass. Every miss
-stands in `signoff/pending` with its figure.
+The slice is **not signed off**. Run R5 took the frozen RTL (commit 569196f)
+from synthesis through the ECO to the GDS and the full sign-off in one
+`make signoff` from a clean clone, with nothing changed during the run, and
+ended in SIGNOFF FAIL: setup misses by 246 ps at SS inside the peel lanes'
+graph stage, 57 pins break the slew limit, the correction registers sit up to
+9 ps outside the port skew window, the slide time misses its target, and the
+setup figure moved by more than 2% from R4's record because the detailed
+router did not repeat itself. Hold, DRC, LVS, routing and IR drop pass. Every
+miss stands in `signoff/pending` with its figure. The RTL and flow changes
+made since (see the RTL freeze below) took the trial R6 to -18.6 ps at global
+route, and have not yet been through detailed routing.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup WNS -207.9 ps, TNS -9.1 ns (open) | sign-off, run R4 |
-| hold at FF | no miss | 5.2 ps of slack | sign-off, run R4 |
-| scan shift at 100 MHz | no miss | setup 542 ps and hold 5.2 ps of slack | sign-off, run R4 |
-| slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open) | bench `test=workload`, run R4 |
-| find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; every stage meets 1.111 ns in routed timing (stage 4 to 5 by 2.9 ps) | bench, and target check on run R4 |
-| feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (476, 577 and 471 ps of slack) | bench, and target check on run R4 |
-| flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R4 |
-| coverage | 90% of lines and branches | 99.80% and 99.48% | sign-off, run R4 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off, run R4 |
-| equivalence, crossings, structure | pass | pass | sign-off, run R4 |
-| planned size | about 52,000 cells | 104,669 synthesized cells, 122,364 placed (taps, fill aside) | sign-off, run R4 |
-| utilization at the floorplan | 48% | 48.01%, core 347.22 x 172.80 um, die 351.54 x 177.12 um | target check, run R4 |
-| SLVT share | at most 32% of cells | 3.5% | target check, run R4 |
-| signal layers | M2 to M7 | M2 to M7, none on M8 and M9 | sign-off routing, run R4 |
-| routing, DRC, LVS | clean | no router markers; DRC and LVS pass | sign-off, run R4 |
-| slew | 320 ps | 54 pins over at SS, worst 398 ps (open) | sign-off, run R4 |
-| static IR drop | 3% a rail | 2.57% (18.0 mV) at 114.6 mW, SRAM power from the estimates | sign-off, run R4 |
-| clock | port registers within 55.6 ps of the mean | 63.0 ps at SS (open); mean arrival 322 ps, skew 133 ps at SS | sign-off, run R4 |
-| SRAM clock lead | about 40 ps ahead | -46.7 to 41.4 ps at SS (open) | target check, run R4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup WNS -245.5 ps, TNS -12.0 ns (open; R4 -207.9 ps) | sign-off, run R5 |
+| hold at FF | no miss | 4.5 ps of slack | sign-off, run R5 |
+| scan shift at 100 MHz | no miss | setup 546 ps and hold 4.5 ps of slack | sign-off, run R5 |
+| slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open); 23,755 at commit c99debf | bench `test=workload`, run R5 |
+| find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; stage 4 to 5 misses 1.111 ns by 4.5 ps in routed timing (open; met by 2.9 ps in R4), the others keep 13 ps or more | bench, and target check on run R5 |
+| feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (477, 578 and 470 ps of slack) | bench, and target check on run R5 |
+| flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R5 |
+| coverage | 90% of lines and branches | 99.80% and 99.48% | sign-off, run R5 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (28 of 30 and 19 of 20 with the bench of e2332de, on c99debf) | sign-off, run R5 |
+| equivalence, crossings, structure | pass | pass | sign-off, run R5 |
+| planned size | about 52,000 cells | 104,669 synthesized cells, 122,365 placed (taps, fill aside) | sign-off, run R5 |
+| utilization at the floorplan | 48% | 48.01%, core 347.22 x 172.80 um, die 351.54 x 177.12 um | target check, run R5 |
+| SLVT share | at most 32% of cells | 3.5% | target check, run R5 |
+| signal layers | M2 to M7 | M2 to M7, none on M8 and M9 | sign-off routing, run R5 |
+| routing, DRC, LVS | clean | no router markers; DRC and LVS pass | sign-off, run R5 |
+| slew | 320 ps | 57 pins over at SS, worst 406 ps (open) | sign-off, run R5 |
+| static IR drop | 3% a rail | 2.56% (17.9 mV) at 114.6 mW, SRAM power from the estimates | sign-off, run R5 |
+| clock | port registers within 55.6 ps of the mean | 64.7 ps at SS (open); mean arrival 322 ps, skew 131 ps at SS | sign-off, run R5 |
+| SRAM clock lead | about 40 ps ahead | -47.1 to 41.7 ps at SS (open) | target check, run R5 |
 
 Run records and their diagnosis are in `runs/`. The open items are listed in
 `signoff/pending`. The bus plan (`doc/bus_plan.rst`, written by
@@ -116,4 +120,6 @@ database there. A stage runs again when the content of its inputs (scripts,
 settings, constraints, RTL and the make variables) changes: each stage keeps
 checksums of its inputs in `build/rinca_ufd/inputs/`, and the database of the
 stage before it counts by date. Detailed routing runs with `ROUTE_THREADS`
-(12), the other stages with `THREADS` (8); results repeat at a fixed count.
+(12), the other stages with `THREADS` (8). Every stage up to global routing
+repeats exactly at a fixed count; detailed routing did not (runs R4 and R5).
+Each detailed route takes up to 48 GB, so a 48 GB machine needs swap.
