@@ -54,6 +54,17 @@ Records:
 CI rehearsal
 ------------
 
+``.ci/run`` ran in a fresh clone of commit bc1fa21 with an empty HOME and
+finished with exit 0 in 30 minutes 45 seconds (8 threads), beside run R5's
+ECO: design, bench, coverage and mutants passed (mutants 554 s, 28 of 30 and
+19 of 20), the lock was not compared because that clone had no locked limits
+beside it, placement reached setup -2.6 ps and hold 8.3 ps with ideal clocks,
+``signoff run --early`` passed, and the floorplan check printed ``floorplan
+check: clean`` (15 chains of 1,050 or 1,051 flops on ``clk``, one of 62 on
+``pclk``).
+
+An earlier rehearsal:
+
 ``.ci/run`` ran in a fresh clone of commit 8a025f0 with an empty HOME and
 finished with exit 0 in 31 minutes 39 seconds (8 threads): lock, design,
 bench and mutants passed (mutants 595 s), the flow reached the placed
