@@ -601,11 +601,11 @@ Floorplan
 
 The outline is a 2:1 rectangle, long side east-west, at 48% utilization,
 counted as standard-cell area plus macro area over core area at the
-floorplan. The floorplan script computes it from the synthesized netlist. At
-ENGINES = 4 the netlist holds 13,004 um2 of standard cells and 15,641 um2 of
-macros, which gives a core of 345.33 x 172.80 um and a die of 349.65 x
-177.12 um (first placement run, R1 in the run records). The outline is fixed
-at RTL freeze.
+floorplan. It was set at RTL freeze from the frozen netlist (13,159 um2 of
+standard cells and 15,641 um2 of macros at ENGINES = 4, run R4) and is fixed
+from then on: a core of 347.22 x 172.80 um inside a die of 351.54 x 177.12 um
+(62,265 um2). The floorplan script takes these figures as they stand and
+stops if a later netlist fills more than 49% of the core.
 
 The macros stand in a north row and a south row, with a band between them
 for the feedthrough (28 um of M6: 265 wires at 0.064 um pitch, with the

@@ -30,7 +30,7 @@ proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
 
-# outline from the synthesized netlist
+# fixed outline, and the netlist's fill of it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,11 +42,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $macro_grid_y]
-set core_width [snap [expr {$core_area / $core_height}] $macro_grid_x]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.2f%%" $cell_area $macro_area \
-  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height [expr {100.0 * $utilization}]]
+if {$utilization > $core_utilization + $utilization_tolerance} {
+  error [format "the netlist fills %.2f%% of the frozen core, over %.0f%%" [expr {100.0 * $utilization}] \
+    [expr {100.0 * ($core_utilization + $utilization_tolerance)}]]
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -221,13 +223,48 @@ set stores_east_start [expr {$stores_east - $macro_halo}]
 set north_west_end [expr {$north_west + $pair_width + $macro_halo}]
 set edges_end [expr {$edges + $pair_width + $macro_halo}]
 set north_east_end [expr {$north_east + $pair_width + $macro_halo}]
-pin_region left $band_bottom $band_top ft_in_*
-pin_region right $band_bottom $band_top ft_out_*
 pin_region top $stores_west_end $stores_east_start cor_*
 pin_region bottom $macro_halo $ring_pins syn_*
 pin_region bottom $north_west_end [expr {$edges - $macro_halo}] clk rst_n scan_en test_mode scan_in*
 pin_region bottom $edges_end [expr {$north_east - $macro_halo}] scan_out*
 pin_region bottom [expr {$north_east_end + $spacing}] $core_width apb_* pclk presetn
+
+# feedthrough pins
+# bit k of ft_in and bit k of ft_out stand at the same height and on the same layer, so that the
+# slices abut without a channel; the bits alternate between m6 and m4, a pair to each step
+set tech [ord::get_db_tech]
+set ft_bits {valid}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend ft_bits "tag\[$bit\]"
+}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend ft_bits "data\[$bit\]"
+}
+set pairs [expr {([llength $ft_bits] + 1) / 2}]
+set ft_first [expr {$core_margin + $band_bottom + ($band_height - $pairs * $ft_pin_step) / 2}]
+if {$ft_first < $core_margin + $band_bottom} {
+  error "the feedthrough pins need [expr {$pairs * $ft_pin_step}] um and the band has $band_height"
+}
+proc nearest_track {layer target} {
+  set best ""
+  foreach y [[$::block findTrackGrid [$::tech findLayer $layer]] getGridY] {
+    if {$best eq "" || abs($y - $target) < abs($best - $target)} {
+      set best $y
+    }
+  }
+  return $best
+}
+set index 0
+foreach bit $ft_bits {
+  set layer [lindex {M6 M4} [expr {$index % 2}]]
+  set y [nearest_track $layer [expr {round(($ft_first + ($index / 2) * $ft_pin_step) * $dbu)}]]
+  set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+  foreach {side x} [list in 0.0 out $die_width] {
+    place_pin -pin_name ft_${side}_$bit -layer $layer -location [list $x [expr {double($y) / $dbu}]] \
+      -pin_size [list $ft_pin_length $width] -force_to_die_boundary
+  }
+  incr index
+}
 
 # the pins follow a first placement of the cells that leaves them out
 global_placement -skip_io -density $place_density

@@ -39,9 +39,12 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
 # floorplan
+# the outline was set at RTL freeze from the frozen netlist at 48%; later RTL fits inside it
+set core_width 347.22
+set core_height 172.80
+set core_aspect 2.0
 set core_utilization 0.48
 set utilization_tolerance 0.01
-set core_aspect 2.0
 set core_margin 2.16
 set macro_halo 2.0
 set macro_channel 15.0
@@ -63,6 +66,9 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 # 265 feedthrough pins at two tracks need 34 um of m6 alone, so they alternate with m4 inside the band
 set pin_layers_horizontal {M4 M6}
+# a pair of feedthrough pins, one on m6 and one on m4, every 0.192 um (three m6 and four m4 tracks)
+set ft_pin_step 0.192
+set ft_pin_length 0.084
 set pin_layers_vertical {M5 M7}
 set pin_edges {
   ft_in_*   left
@@ -102,4 +108,6 @@ set m9_resistance 8.9e-3
 set slvt_share 0.32
 set place_density 0.55
 set cell_padding 1
+# feedthrough station fences: the stations' cells fill half of each
+set station_fill 0.5
 

@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set outline [format "%.3f x %.3f" [microns [$core dx]] [microns [$core dy]]]
+puts "core outline $outline um"
+if {$outline ne [format "%.3f x %.3f" $core_width $core_height]} {
+  fail [format "core outline %s um is not the frozen %.3f x %.3f um" $outline $core_width $core_height]
+}
 set utilization [expr {$area / $core_area}]
 puts [format "utilization at the floorplan %.2f%%" [expr {100 * $utilization}]]
 if {abs($utilization - $core_utilization) > $utilization_tolerance} {

@@ -89,3 +89,10 @@ max = 5
 [[goal]]
 figure = "bench_max_ft_cycles"
 max = 3
+
+# the outline set at RTL freeze: a 2:1 die of 351.54 x 177.12 um around a core of
+# 347.22 x 172.80 um, 48% of it filled by the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 62260
+max = 62270
