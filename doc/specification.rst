@@ -644,11 +644,18 @@ tightest of the gated logic. The tree builder's own gate tree balanced these
 branches from its estimates and left the gated flops up to 350 ps ahead of the
 others, so the flow places the gates itself (``flow/cts.tcl``).
 
-The SRAM clock pins take their tree net one buffer stage ahead of the leaf
-buffer nearest to each macro, so that the SRAM samples its inputs about one
-buffer delay before the flops that launch them clock. This buys part of the
-50 ps of hold that the SRAM inputs need, and the read path gains the same
-time. Hold repair at the fast corner adds the rest.
+Each SRAM clock pin takes a register tree net chosen from the slack at its own
+pins. The tree is first timed with every SRAM on the net nearest its clock
+pin. The SRAM then moves to the net whose arrival balances the worst setup
+slack into its inputs against that of its read paths, since a later clock
+gives the input paths what it takes from the read paths. It never clocks
+later than the earliest flop that launches one of its inputs, so that the
+50 ps of hold that the SRAM inputs need is not made worse by the tree. Hold
+repair at the fast corner adds the rest. The first plan fixed a lead of about
+40 ps ahead of the launching flops. That lead was only a means, and it was
+withdrawn: what binds is setup and hold at every SRAM pin at both corners, and
+the run records give each SRAM's lead and the hold buffers on its inputs as
+figures.
 
 ``pclk`` drives 62 flops through its own small tree. Port budgets count from
 the mean arrival of each clock at its registers, so the constraints are read

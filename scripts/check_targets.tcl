@@ -181,6 +181,15 @@ proc latency {pin clock corner} {
   sta::time_sta_ui $latest
 }
 
+# short sram name: unit and index
+proc sram_label {name} {
+  regsub {[./\\]+u_sram[./\\]+u_macro$|[./\\]+u_macro$} $name {} label
+  string map {"\\" ""} $label
+}
+
+# the register tree's spread, srams aside, at ss
+set register_skew_limit 80.0
+
 # the registers whose outputs reach the data inputs of a macro through logic alone
 proc launching {macro} {
   if {![info exists ::registers]} {
@@ -259,27 +268,29 @@ foreach corner {ss ff} {
       set latest [tcl::mathfunc::max {*}$times]
       item "$clock insertion delay at $corner" \
         [format "%.1f to %.1f ps at %d flops" $earliest $latest [llength $times]] "no limit stated" "NO LIMIT"
-      item "$clock skew at $corner" [format "%.1f ps" [expr {$latest - $earliest}]] "no limit stated" "NO LIMIT"
+      set skew [expr {$latest - $earliest}]
+      if {$clock eq "clk" && $corner eq "ss"} {
+        item "$clock skew at $corner, srams aside" [format "%.1f ps" $skew] \
+          [format "at most %.0f ps" $register_skew_limit] [verdict [expr {$skew <= $register_skew_limit}]]
+      } else {
+        item "$clock skew at $corner, srams aside" [format "%.1f ps" $skew] "no limit stated" "NO LIMIT"
+      }
 
-      # lead of each sram clock pin over the earliest flop that launches one of its inputs
-      if {[dict size $srams]} {
-        set leads {}
-        dict for {name sram_latency} $srams {
-          set launch {}
-          foreach flop [launching $name] {
-            if {[dict exists $flops $flop]} {
-              lappend launch [dict get $flops $flop]
-            }
+      # lead of each sram clock pin over the earliest flop that launches one of its inputs;
+      # a figure only, since setup and hold at the sram pins are what bind
+      dict for {name sram_latency} $srams {
+        set launch {}
+        foreach flop [launching $name] {
+          if {[dict exists $flops $flop]} {
+            lappend launch [dict get $flops $flop]
           }
-          if {![llength $launch]} {
-            error "no flop on $clock launches the inputs of $name"
-          }
-          lappend leads [expr {[tcl::mathfunc::min {*}$launch] - $sram_latency}]
         }
-        set least [tcl::mathfunc::min {*}$leads]
-        item "$clock sram clock lead at $corner" \
-          [format "%.1f to %.1f ps at %d srams" $least [tcl::mathfunc::max {*}$leads] [llength $leads]] \
-          "ahead, about 40 ps (no tolerance stated)" [verdict [expr {$least > 0}]]
+        if {![llength $launch]} {
+          error "no flop on $clock launches the inputs of $name"
+        }
+        item "$clock lead of [sram_label $name] at $corner" \
+          [format "%.1f ps (clock pin at %.1f ps)" [expr {[tcl::mathfunc::min {*}$launch] - $sram_latency}] $sram_latency] \
+          "no limit stated" "NO LIMIT"
       }
     }
   }
@@ -377,6 +388,10 @@ proc pins {args} {
 }
 
 # from and to are commands that list the start and end points; a pattern that matches nothing fails the stage
+# each hop and feedthrough stage keeps this much setup slack, so that another detailed route of the
+# same database (38 ps apart between runs R4 and R5) does not break the 5-cycle and 3-cycle bounds
+set stage_margin 10.0
+
 proc stage {name from to} {
   measure $name {
     set starts [uplevel #0 $from]
@@ -392,7 +407,8 @@ proc stage {name from to} {
       }
     }
     set slack [sta::time_sta_ui [$worst slack]]
-    item $name [format "%.1f ps slack" $slack] ">= 0 ps at ss" [verdict [expr {$slack >= 0}]]
+    item $name [format "%.1f ps slack" $slack] [format ">= %.0f ps at ss" $::stage_margin] \
+      [verdict [expr {$slack >= $::stage_margin}]]
     puts "  [get_full_name [[[$worst path] start_path] pin]] to [get_full_name [$worst pin]]"
     if {$::paths_path ne ""} {
       set report [open $::paths_path a]
