@@ -114,7 +114,7 @@ address name          type description
 0x00C   ERRORS        W1C  sticky error flags (below)
 0x010   IRQ_ENABLE    RW   bits 2:0 enable the ERRORS flags onto ``apb_irq``
 0x014   SLIDES        RO   slides committed since reset (wraps at 2^32)
-0x018   SLIDE_CYCLES  RO   bits 15:0 ``clk`` cycles of the last slide, load to commit
+0x018   SLIDE_CYCLES  RO   bits 15:0 ``clk`` cycles of the last slide, load to peel
 0x01C   GROW_ROUNDS   RO   bits 6:0 growth rounds of the last slide
 0x020   OVERFLOWS     RO   frontier overflows since reset
 0x024   HOP           RO   bits 3:0 longest uncontended hop in cycles, bits 15:8 vertex banks reached
@@ -134,8 +134,8 @@ bits   name     reset   description
 ====== ======== ======= =========================================================
 
 The engine mask is taken at the start of each slide, so a write takes effect at
-the next slide. Writing 1 to flush while a flush is pending has no further
-effect.
+the next slide. A CTRL write that meets a running slide or a pending flush has
+the outcome given under Meetings.
 
 STATUS:
 
@@ -149,8 +149,8 @@ bits   name        description
 14:8   held        rounds held (0 to 64)
 ====== =========== ==============================================================
 
-ERRORS (write 1 to clear; when the slice sets a flag in the same cycle as a
-write clears it, the flag stays set):
+ERRORS (write 1 to clear, with the outcome under Meetings when the slice sets a
+flag in the cycle of the write):
 
 ====== =========== ==============================================================
 bit    name        set when
@@ -168,6 +168,9 @@ OVERFLOWS counts grow passes in which an append to the ping list was
 dropped. Which vertices reach a list first depends on the engine timing, so
 when a list comes within a few entries of full the count can differ between
 engine counts; the flip masks never do.
+
+SLIDE_CYCLES counts from the first cycle of the load to the last cycle of the
+peel. The commit cycle that follows is not counted.
 
 HOP is measured by the engines: for every request granted in the cycle it was
 issued, the number of cycles from the engine's address register to its result
@@ -222,20 +225,130 @@ While the core is in reset no port accepts a transfer: ``syn_ready`` and
 ``cor_valid`` are low and APB transfers end with an error. A round offered in
 the first cycle after the core leaves reset is accepted.
 
-Shared resources and ordering
------------------------------
+Meetings
+--------
 
-============================================== =======================================================
-where requests meet                            outcome
-============================================== =======================================================
-APB write clears an ERRORS flag that is set    the flag stays set
-again in the same cycle
-APB write of CTRL during a slide               enable and flush act at once; the engine mask at the
-                                               next slide
-flush requested while rounds are arriving      rounds accepted before the write reaches the core are
-                                               decoded; ``syn_ready`` is low from then until the flush
-                                               ends
-a slide finishes while ``cor_valid`` is high   the next slide does not start until the mask is taken
-two engines or peel lanes on one vertex        the order is free; the result is the same (atomic bank
-                                               operations)
-============================================== =======================================================
+Two requests can meet on one register, port or buffer in the same cycle, or
+one can arrive while the other is under way. The outcome of each such meeting
+is given below, with the bench run that tests it. Where the outcome depends on
+timing that the ports do not show, the order is free and either outcome is
+correct. A write reaches the core in the ``clk`` cycle in which the register
+file acts on it.
+
+Registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - meeting
+     - outcome
+     - bench run
+   * - a write of one to an ERRORS flag in the cycle the slice sets it
+     - The flag stays set. A flag set in the cycle before the write is
+       cleared.
+     - ``test=seqerr``, with the set moved from two cycles before the write
+       to two cycles after
+   * - a read of SLIDES, OVERFLOWS, SEQ_ERRORS or ROUNDS as it counts
+     - The read returns the count of one cycle, before or after the event.
+       Both 16-bit halves of a counter change in the same cycle.
+     - ``test=backpressure`` (ROUNDS), untested across the carry between the
+       halves at 65,536 events
+   * - a read of STATUS as the slide phase changes
+     - Every field comes from the same cycle.
+     - ``test=workload``
+   * - reads of SLIDE_CYCLES and GROW_ROUNDS on either side of a commit
+     - Each read returns the last slide committed before it, so two reads can
+       return two slides. Both registers hold the slide of the mask on offer
+       while ``cor_valid`` is high.
+     - untested
+   * - a CTRL write that clears enable or changes the engine mask, reaching
+       the core in the cycle a slide starts
+     - The slide starts with the old enable and mask. The write applies from
+       the next slide.
+     - untested
+   * - enable cleared while a slide runs
+     - The slide ends and no other starts.
+     - ``test=apb``
+   * - the engine mask written while a slide runs
+     - The running slide keeps its mask.
+     - untested
+   * - flush requested while enable is clear, or by the write that clears it
+     - The flush stays pending, with ``syn_ready`` low and no slide, until
+       enable is set. A CTRL write with flush at 0 does not cancel it.
+     - ``test=flush``
+   * - flush requested while a flush is pending, up to the cycle it ends
+     - The request has no effect.
+     - ``test=flush`` (pending behind a stalled mask), untested in the cycle
+       in which the flush ends
+   * - flush requested with no round held
+     - The flush ends at once with no slide. ``syn_ready`` is low for one
+       cycle, the second after the write reaches the core.
+     - ``test=apb``, ``test=seqerr``
+
+Ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - meeting
+     - outcome
+     - bench run
+   * - a round offered in the cycle after the flush write reaches the core
+     - The round is accepted and committed by the flush. From the next cycle
+       ``syn_ready`` is low until the flush ends, and a round offered then
+       waits for the next stream.
+     - ``test=flush``
+   * - a round offered while the ring buffer is full, as a slide commits
+     - ``syn_ready`` rises in the cycle in which ``cor_valid`` rises, and the
+       round is accepted from then.
+     - ``test=backpressure``, to within 64 cycles
+   * - a round accepted in the commit cycle, while the carried events are
+       merged into the ring buffer
+     - Both are kept. The round is written first and the merge waits for it.
+     - ``test=backpressure``
+   * - ``cor_ready`` low when the next slide could finish
+     - The next slide starts only once the mask is taken, so no slide ends
+       while a mask waits. The ring buffer fills and ``syn_ready`` falls.
+     - ``test=backpressure``
+   * - two engines or peel lanes on one vertex
+     - The order is free and the masks are the same, because each bank
+       operation is atomic. A LINK that loses its root to another union
+       fails, and its union starts again from the finds.
+     - ``test=directed`` (``link_race`` vectors) and ``test=engines``, where
+       the failed LINKs are not visible at the ports
+
+Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - meeting
+     - outcome
+     - bench run
+   * - ``rst_n`` during an APB transfer
+     - As given under Resets.
+     - ``test=resets``, in every ``pclk`` cycle of a write
+   * - ``presetn`` during an APB write
+     - A transfer still in progress when the slave's reset acts ends without
+       ``apb_pready`` and is not repeated. The write takes effect if its
+       request reached the core before that, and has none if it started
+       while the slave was in reset.
+     - ``test=resets``, in every ``pclk`` cycle of a write and the three
+       cycles before it
+   * - ``rst_n`` while a flush is pending
+     - The flush is dropped. CTRL reads its reset value and ``syn_ready``
+       rises as after any core reset.
+     - ``test=resets``
+   * - ``rst_n`` while a mask waits on the correction port
+     - The mask is dropped and ``cor_valid`` falls.
+     - ``test=resets``
+   * - a round offered during ``rst_n`` and in the first cycle after
+     - The round is not accepted in reset and is accepted in the first cycle
+       after.
+     - ``test=resets``
+   * - feedthrough beats during ``rst_n`` or ``presetn``
+     - Every beat comes out once, two cycles later.
+     - ``test=feedthrough``

@@ -187,6 +187,26 @@ the last real round's. A flush with no round held ends at once, with no slide.
 After a flush the detection events start again from an all-zero previous round,
 and the round-sequence check restarts.
 
+When the rounds that the last slide commits hold no detection event, as after
+a carried event has been decoded and the stream has gone quiet, the slide
+takes a fixed time. With ``B`` = 224 vertex bank words, ``W`` = 34 window
+rounds and a growth barrier that settles for ``S`` = 3 cycles, its phases take:
+
+======= ==================================================================== ===========
+phase   cycles                                                               count
+======= ==================================================================== ===========
+load    two to start the clear, one a bank word, one for the ingest to see   B + W + 6
+        the clear end, one of ring read latency, one a round, two to end
+check   the pass start, the settling and the pass end, on an empty list      S + 2
+peel    the peel start, one of read latency, one a round, three to end       W + 5
+commit  one, after the peel                                                  1
+======= ==================================================================== ===========
+
+``SLIDE_CYCLES`` counts the load, the check pass and the peel, so it reads
+``B + 2W + S + 13`` = 308 for such a slide. The testbench checks the flush
+slide of the ``carry`` vectors against this count, with a margin of 1% above
+it (311 cycles) and none below.
+
 Round sequence
 ~~~~~~~~~~~~~~
 

@@ -276,6 +276,21 @@ def case_three_clusters():
     return stream
 
 
+def case_link_race():
+    rows = (5, 6)
+    line = [check for check in range(model.CHECKS) if model.check_position(check)[0] in rows]
+    stream = Stream(
+        [f"detection events at all {len(line)} checks of rows {rows[0]} and {rows[1]} in rounds 10 to 13,",
+         "a zigzag line of neighbours in each round and a ladder in time, so that every edge among",
+         "them is full after the first growth round and many unions meet the same roots. Then a flush."])
+    stream.quiet(10)
+    for _ in range(4):
+        stream.send_events(sum(1 << check for check in line))
+    stream.quiet(model.WINDOW - 14)
+    stream.flush()
+    return stream
+
+
 def case_seqerr():
     generator = random.Random(10)
     stream = Stream(
@@ -306,6 +321,7 @@ CASES = {
     "carry": case_carry,
     "boundary_rows": case_boundary_rows,
     "three_clusters": case_three_clusters,
+    "link_race": case_link_race,
     "seqerr": case_seqerr,
 }
 

@@ -12,9 +12,14 @@ module rinca_ufd_tb;
   localparam int FT_LATENCY = 2;
   localparam int HOP_CYCLES = 5;
 
-  // the second slide of the carry vectors, engine 0 alone from a core reset, took 1,009 cycles
-  // at commit c99debf; the bound adds 1% for changes that slow the decoder a little
-  localparam int CARRY_SLIDE_BOUND = 1019;
+  // a slide with no detection event, as SLIDE_CYCLES counts it
+  localparam int BANK_WORDS = 224;
+  localparam int SETTLE_CYCLES = 3;
+  localparam int QUIET_LOAD_CYCLES = BANK_WORDS + WINDOW + 6;
+  localparam int QUIET_CHECK_CYCLES = SETTLE_CYCLES + 2;
+  localparam int QUIET_PEEL_CYCLES = WINDOW + 5;
+  localparam int QUIET_SLIDE_CYCLES = QUIET_LOAD_CYCLES + QUIET_CHECK_CYCLES + QUIET_PEEL_CYCLES;
+  localparam int QUIET_SLIDE_BOUND = QUIET_SLIDE_CYCLES + QUIET_SLIDE_CYCLES / 100;
 
   // a slide releases its rounds and offers its mask at nearly the same time, in either order
   localparam int RELEASE_SLACK = 64;
@@ -794,12 +799,18 @@ module rinca_ufd_tb;
   logic apb_call_error;
   int apb_call_cycles;
 
+  // the phase sampler shares the master with the test, so callers take turns in the order they came
+  int apb_tickets;
+  int apb_turn;
+
   // an unmapped address, or any address while the core was recently in reset, may end with an error
   initial begin
     realtime start;
     bit reset_free;
     int waited;
     apb_call = 1'b0;
+    apb_tickets = 0;
+    apb_turn = 0;
     forever begin
       wait (apb_call);
       @(negedge pclk);
@@ -840,7 +851,7 @@ module rinca_ufd_tb;
       apb_call_error = apb_aborted ? 1'b1 : apb_error;
       drive_apb_idle();
 
-      if (!rst_n || $realtime - reset_rise_time < 50ns + ($realtime - start) || !presetn) begin
+      if (!rst_n || $realtime - reset_rise_time < 50ns + ($realtime - start) || !presetn || apb_reset_in_access) begin
         reset_free = 1'b0;
       end
       if (apb_done && $isunknown(apb_call_error)) begin
@@ -879,6 +890,10 @@ module rinca_ufd_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error, output int cycles);
+    int ticket;
+    ticket = apb_tickets;
+    apb_tickets++;
+    wait (apb_turn == ticket);
     apb_call_write = write;
     apb_call_address = address;
     apb_call_data = data;
@@ -887,6 +902,7 @@ module rinca_ufd_tb;
     read_data = apb_call_read_data;
     error = apb_call_error;
     cycles = apb_call_cycles;
+    apb_turn++;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
@@ -967,15 +983,11 @@ module rinca_ufd_tb;
     @(negedge clk);
   endtask
 
-  task automatic wait_transfers(input int count, input longint limit, input bit poll = 1'b0);
+  task automatic wait_transfers(input int count, input longint limit);
     longint start;
     start = cycle;
     while (transfers < count) begin
-      if (poll) begin
-        poll_status();
-      end else begin
-        @(posedge clk);
-      end
+      @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("%0d of %0d masks taken after %0d cycles", transfers, count, limit));
         break;
@@ -995,11 +1007,66 @@ module rinca_ufd_tb;
     end
   endtask
 
+  // timed meetings at the register file
+  function automatic longint clk_edges_until(input realtime at);
+    longint ps;
+    ps = longint'(at * 1000.0 + 0.5);
+    return ps < 1000 ? 0 : (ps - 1000) / (clk_high_ps + clk_low_ps) + 1;
+  endfunction
+
+  // The request rises at the pclk edge that opens the access phase, 15 ns after psel, crosses two clk flops,
+  // and the register file acts in the cycle after, so a write takes effect at the third clk edge after it.
+  task automatic watch_access(output longint write_edge);
+    realtime setup;
+    @(posedge apb_psel);
+    setup = $realtime;
+    write_edge = clk_edges_until(setup + 15ns) + 3;
+  endtask
+
+  // a round offered so that it is accepted at a given clk edge
+  task automatic accept_at(input longint accept_edge, input item_t item);
+    if (cycle >= accept_edge - 1 || syn_queue.size() > 0) begin
+      fail($sformatf("round %02h cannot be offered for clk edge %0d at edge %0d", item.round, accept_edge, cycle));
+      return;
+    end
+    wait (cycle >= accept_edge - 1);
+    #1ps;
+    syn_queue.push_back(item);
+    @(posedge clk);
+    @(negedge clk);
+    if (accept_cycles.size() == 0 || accept_cycles[$] != accept_edge) begin
+      fail($sformatf("round %02h planned for clk edge %0d, accepted at %0d", item.round, accept_edge,
+                     accept_cycles.size() == 0 ? -1 : accept_cycles[$]));
+    end
+  endtask
+
+  // A flush with nothing held ends at once, and syn_ready is low for the one cycle after the flush
+  // reaches the ingest, which shows the edge at which the write acted.
+  task automatic check_access_edge();
+    longint write_edge;
+    logic ready [4];
+    fork
+      request_flush();
+      begin
+        watch_access(write_edge);
+        wait (cycle >= write_edge);
+        for (int i = 0; i < 4; i++) begin
+          @(negedge clk);
+          ready[i] = syn_ready;
+        end
+      end
+    join
+    if (ready[0] === 1'b1 && ready[1] === 1'b0 && ready[2] === 1'b1 && ready[3] === 1'b1) begin
+      pass($sformatf("a flush write acts at clk edge %0d, as its pclk edge gives", write_edge));
+    end else begin
+      fail($sformatf("syn_ready %b%b%b%b after clk edge %0d, where a flush write should act", ready[0], ready[1], ready[2],
+                     ready[3], write_edge));
+    end
+  endtask
+
   int phases_seen [8];
 
-  task automatic poll_status();
-    logic [31:0] status;
-    logic error;
+  task automatic poll_status(output logic [31:0] status, output logic error);
     apb_read(ADDRESS_STATUS, status, error);
     if (error !== 1'b0) begin
       return;
@@ -1007,6 +1074,131 @@ module rinca_ufd_tb;
     phases_seen[status[3:1]]++;
     if (status[0] !== (status[3:1] != 3'd0) || status[3:1] > 3'd5 || status[14:8] > 7'(HELD_LIMIT)) begin
       fail($sformatf("STATUS %08h: busy %b phase %0d held %0d", status, status[0], status[3:1], status[14:8]));
+    end
+  endtask
+
+  // phases of the workload, sampled through STATUS
+  bit sampling;
+  bit sampler_running;
+  longint sample_cycles [$];
+  logic [2:0] sample_phases [$];
+  int slide_busy [int];
+
+  task automatic sample_phases_loop();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic error;
+    longint at;
+    int read_for;
+    read_for = 0;
+    sampler_running = 1'b1;
+    while (sampling) begin
+      at = cycle;
+      poll_status(status, error);
+      if (error !== 1'b0) begin
+        continue;
+      end
+      sample_cycles.push_back(at);
+      sample_phases.push_back(status[3:1]);
+
+      // SLIDE_CYCLES of the slide before, read inside a grow pass so that the gap in the samples falls within one phase
+      if (status[3:1] == 3'd3 && offers > read_for) begin
+        read_register(ADDRESS_SLIDE_CYCLES, value);
+        slide_busy[offers - 1] = int'(value[15:0]);
+        read_for = offers;
+      end
+    end
+    sampler_running = 1'b0;
+  endtask
+
+  // Each sample stands for the cycles from halfway after the one before to halfway before the one after.
+  // SLIDE_CYCLES leaves out the commit cycle, which is added back.
+  task automatic phase_figures(input int slide_cycles);
+    real weight [6];
+    real busy_weight;
+    real busy;
+    int slides;
+    int idle;
+    int load_cycles;
+    int check_cycles;
+    int grow_cycles;
+    int peel_cycles;
+    int sampled_idle;
+    int difference;
+    real spacing;
+
+    foreach (weight[phase]) begin
+      weight[phase] = 0.0;
+    end
+    busy = 0.0;
+    slides = 0;
+    for (int i = 1; i < transfer_cycles.size(); i++) begin
+      if (transfer_flush[i] || transfer_flush[i - 1]) begin
+        continue;
+      end
+      if (!slide_busy.exists(i)) begin
+        fail($sformatf("SLIDE_CYCLES of workload slide %0d was not read", i));
+        return;
+      end
+      busy += slide_busy[i] + 1;
+      slides++;
+      for (int j = 0; j < sample_cycles.size(); j++) begin
+        real low;
+        real high;
+        low = j == 0 ? sample_cycles[j] : (sample_cycles[j - 1] + sample_cycles[j]) / 2.0;
+        high = j == sample_cycles.size() - 1 ? sample_cycles[j] : (sample_cycles[j] + sample_cycles[j + 1]) / 2.0;
+        if (low < transfer_cycles[i - 1]) begin
+          low = transfer_cycles[i - 1];
+        end
+        if (high > transfer_cycles[i]) begin
+          high = transfer_cycles[i];
+        end
+        if (high > low && sample_phases[j] <= 3'd5) begin
+          weight[sample_phases[j]] += high - low;
+        end
+      end
+    end
+    if (slides == 0) begin
+      fail("no steady slides for the phase figures");
+      return;
+    end
+    busy = busy / slides;
+    busy_weight = weight[1] + weight[2] + weight[3] + weight[4] + weight[5];
+    if (busy_weight == 0.0) begin
+      fail("no STATUS sample inside a slide");
+      return;
+    end
+    load_cycles = int'(busy * weight[1] / busy_weight);
+    check_cycles = int'(busy * weight[2] / busy_weight);
+    grow_cycles = int'(busy * weight[3] / busy_weight);
+    peel_cycles = int'(busy * (weight[4] + weight[5]) / busy_weight);
+    idle = slide_cycles - int'(busy);
+    $display("FIGURE load_cycles %0d", load_cycles);
+    $display("FIGURE check_cycles %0d", check_cycles);
+    $display("FIGURE grow_cycles %0d", grow_cycles);
+    $display("FIGURE peel_cycles %0d", peel_cycles);
+    if (idle != 0) begin
+      $display("FIGURE idle_cycles %0d", idle);
+    end
+
+    difference = load_cycles + check_cycles + grow_cycles + peel_cycles + idle - slide_cycles;
+    if (idle >= 0 && difference >= -2 && difference <= 2) begin
+      pass($sformatf("phases %0d + %0d + %0d + %0d and %0d idle cycles make up the %0d-cycle slide", load_cycles,
+                     check_cycles, grow_cycles, peel_cycles, idle, slide_cycles));
+    end else begin
+      fail($sformatf("phases %0d + %0d + %0d + %0d and %0d idle cycles against a %0d-cycle slide", load_cycles,
+                     check_cycles, grow_cycles, peel_cycles, idle, slide_cycles));
+    end
+
+    // STATUS and SLIDE_CYCLES agree on the idle time to within a sample spacing
+    spacing = (weight[0] + busy_weight) / sample_cycles.size();
+    sampled_idle = int'(weight[0] / slides);
+    if (sampled_idle - idle <= spacing && idle - sampled_idle <= spacing) begin
+      pass($sformatf("%0d idle cycles a slide in %0d STATUS samples, %0d from SLIDE_CYCLES", sampled_idle,
+                     sample_cycles.size(), idle));
+    end else begin
+      fail($sformatf("%0d idle cycles a slide in STATUS samples, %0d from SLIDE_CYCLES, samples %0.0f cycles apart",
+                     sampled_idle, idle, spacing));
     end
   endtask
 
@@ -1230,7 +1422,7 @@ module rinca_ufd_tb;
   endtask
 
   // the vectors loaded, offered in order, a flush where the stream has one
-  task automatic play(input longint slide_limit, input bit poll = 1'b0, input bit stall_at_flush = 1'b0);
+  task automatic play(input longint slide_limit, input bit stall_at_flush = 1'b0);
     int flushes;
     int base;
     base = transfers;
@@ -1252,7 +1444,7 @@ module rinca_ufd_tb;
       flushes++;
     end
     wait_accepted(slide_limit * (syn_queue.size() / COMMIT + slides_due.size() - transfers + 2));
-    wait_transfers(base + case_slides.size(), slide_limit * (case_slides.size() + 1), poll);
+    wait_transfers(base + case_slides.size(), slide_limit * (case_slides.size() + 1));
     if (expected_slides.size() == 0 && transfers == base + case_slides.size()) begin
       pass($sformatf("%0d masks and round tags equal to the model's", case_slides.size()));
     end
@@ -1332,8 +1524,7 @@ module rinca_ufd_tb;
     wait (!counters_call);
   endtask
 
-  task automatic play_names(input string names [$], input longint slide_limit, input bit poll,
-                            input bit stall_at_flush);
+  task automatic play_names(input string names [$], input longint slide_limit, input bit stall_at_flush);
     string label;
     clear_case();
     label = "";
@@ -1343,30 +1534,27 @@ module rinca_ufd_tb;
     end
     write_register(ADDRESS_ERRORS, 32'h7);
     read_counters();
-    play(slide_limit, poll, stall_at_flush);
+    play(slide_limit, stall_at_flush);
     check_case_counters(label);
   endtask
 
   bit play_call;
   string play_list [$];
   longint play_limit;
-  bit play_poll;
   bit play_stall;
 
   initial begin
     play_call = 1'b0;
     forever begin
       wait (play_call);
-      play_names(play_list, play_limit, play_poll, play_stall);
+      play_names(play_list, play_limit, play_stall);
       play_call = 1'b0;
     end
   end
 
-  task automatic play_cases(input string names [$], input longint slide_limit, input bit poll = 1'b0,
-                            input bit stall_at_flush = 1'b0);
+  task automatic play_cases(input string names [$], input longint slide_limit, input bit stall_at_flush = 1'b0);
     play_list = names;
     play_limit = slide_limit;
-    play_poll = poll;
     play_stall = stall_at_flush;
     play_call = 1'b1;
     wait (!play_call);
@@ -1476,7 +1664,17 @@ module rinca_ufd_tb;
     start_up();
     ft_mode = FT_RANDOM;
     names = '{"workload"};
-    play_cases(names, 120000, 1'b1);
+    // the sampler starts with the stream, because the slide times follow the cycle at which the first slide starts
+    sampling = 1'b1;
+    fork
+      begin
+        wait (accepted > 0);
+        sample_phases_loop();
+      end
+    join_none
+    play_cases(names, 120000);
+    sampling = 1'b0;
+    wait (!sampler_running);
 
     // saturated slide time
     slide_cycles = mean_interval(1'b1, 0, transfer_cycles.size() - 1);
@@ -1499,6 +1697,7 @@ module rinca_ufd_tb;
       end
       pass($sformatf("STATUS consistent in %0d polls, phases seen:%s", polls, seen));
     end
+    phase_figures(slide_cycles);
 
     // find hop
     read_register(ADDRESS_HOP, value);
@@ -1636,10 +1835,88 @@ module rinca_ufd_tb;
 
   task automatic test_flush();
     string names [$];
+    int base;
+    int flush_at;
+    longint write_edge;
+
     start_up();
     ft_mode = FT_RANDOM;
     names = '{"flush", "flush_edge"};
-    play_cases(names, 120000, 1'b0, 1'b1);
+    play_cases(names, 120000, 1'b1);
+
+    // a flush requested by the write that clears enable waits for enable
+    clear_case();
+    load_case("boundary_rows");
+    write_register(ADDRESS_ERRORS, 32'h7);
+    read_counters();
+    base = transfers;
+    foreach (case_slides[i]) begin
+      expected_slides.push_back(case_slides[i]);
+    end
+    write_register(ADDRESS_CTRL, {16'h0, ENGINE_MASK, 8'h00});
+    foreach (case_items[i]) begin
+      if (!case_items[i].flush) begin
+        syn_queue.push_back(case_items[i]);
+      end
+    end
+    wait_accepted(10000);
+    request_flush();
+    wait_cycles(2000);
+    if (offers == base && syn_ready === 1'b0) begin
+      pass("a flush with enable clear starts no slide and holds syn_ready low");
+    end else begin
+      fail($sformatf("flush with enable clear: %0d masks offered, syn_ready %b", offers - base, syn_ready));
+    end
+    expect_register("flush pending with enable clear", ADDRESS_CTRL, {16'h0, ENGINE_MASK, 8'h02}, CTRL_FIELDS);
+    expect_register("flushing, idle, a window held", ADDRESS_STATUS, {17'd0, 7'(WINDOW), 3'd0, 1'b1, 3'd0, 1'b0}, 32'h7F1F);
+    write_register(ADDRESS_CTRL, CTRL_RESET);
+    wait_transfers(base + case_slides.size(), 120000);
+    if (expected_slides.size() == 0 && transfers == base + case_slides.size()) begin
+      pass("the flush runs once enable is set, masks equal to the model's");
+    end
+    check_case_counters("boundary_rows, flush with enable clear");
+
+    // the round accepted in the cycle the flush reaches the ingest is flushed, the next one waits
+    clear_case();
+    load_case("boundary_rows");
+    load_case("three_clusters");
+    write_register(ADDRESS_ERRORS, 32'h7);
+    read_counters();
+    base = transfers;
+    foreach (case_slides[i]) begin
+      expected_slides.push_back(case_slides[i]);
+    end
+    flush_at = 0;
+    while (!case_items[flush_at].flush) begin
+      flush_at++;
+    end
+    for (int i = 0; i < flush_at - 1; i++) begin
+      syn_queue.push_back(case_items[i]);
+    end
+    wait_accepted(200000);
+    fork
+      request_flush();
+      begin
+        watch_access(write_edge);
+        accept_at(write_edge + 1, case_items[flush_at - 1]);
+        syn_queue.push_back(case_items[flush_at + 1]);
+      end
+    join
+    for (int i = flush_at + 2; i < case_items.size(); i++) begin
+      if (case_items[i].flush) begin
+        wait_accepted(400000);
+        request_flush();
+      end else begin
+        syn_queue.push_back(case_items[i]);
+      end
+    end
+    wait_accepted(400000);
+    wait_transfers(base + case_slides.size(), 400000);
+    if (expected_slides.size() == 0 && transfers == base + case_slides.size()) begin
+      pass($sformatf("round %02h accepted as the flush arrived is in the flush, masks equal to the model's",
+                     case_items[flush_at - 1].round));
+    end
+    check_case_counters("boundary_rows+three_clusters, a round in the flush cycle");
   endtask
 
   // the first flush of the stream waits behind a mask that nobody takes
@@ -1681,6 +1958,8 @@ module rinca_ufd_tb;
   task automatic test_directed();
     string names [$];
     logic [31:0] value;
+    logic [7:0] race_masks [2];
+    race_masks = '{8'h03, ENGINE_MASK};
     start_up();
     ft_mode = FT_RANDOM;
     names = '{"boundary_rows"};
@@ -1701,12 +1980,33 @@ module rinca_ufd_tb;
     play_prefix(WINDOW + COMMIT, 60000);
     read_register(ADDRESS_SLIDE_CYCLES, value);
     $display("FIGURE carry_slide_cycles %0d", value[15:0]);
-    if (value[15:0] != 16'd0 && value[15:0] <= 16'(CARRY_SLIDE_BOUND)) begin
-      pass($sformatf("second carry slide in %0d cycles, within %0d", value[15:0], CARRY_SLIDE_BOUND));
+
+    // the flush slide after it holds no detection event
+    expected_slides.push_back(case_slides[2]);
+    request_flush();
+    wait_transfers(transfers + 1, 60000);
+    read_register(ADDRESS_SLIDE_CYCLES, value);
+    $display("FIGURE quiet_slide_cycles %0d", value[15:0]);
+    if (value[15:0] >= 16'(QUIET_SLIDE_CYCLES) && value[15:0] <= 16'(QUIET_SLIDE_BOUND)) begin
+      pass($sformatf("carry flush slide in %0d cycles, %0d to %0d for a slide with no event", value[15:0],
+                     QUIET_SLIDE_CYCLES, QUIET_SLIDE_BOUND));
     end else begin
-      fail($sformatf("second carry slide in %0d cycles, bound %0d", value[15:0], CARRY_SLIDE_BOUND));
+      fail($sformatf("carry flush slide in %0d cycles, a slide with no event takes %0d to %0d", value[15:0],
+                     QUIET_SLIDE_CYCLES, QUIET_SLIDE_BOUND));
+    end
+    if (expected_slides.size() == 0) begin
+      pass("carry flush slide equal to the model's");
     end
     abandon_stream();
+
+    // unions racing on one root, two engines and then four, each from a core reset
+    foreach (race_masks[i]) begin
+      core_reset();
+      wait_pclk(6);
+      write_register(ADDRESS_CTRL, {16'h0, race_masks[i], 8'h01});
+      names = '{"link_race"};
+      play_cases(names, 60000);
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1749,7 +2049,10 @@ module rinca_ufd_tb;
         syn_queue.push_back(case_items[i]);
       end
     end
-    wait_accepted(2000000);
+    fork
+      wait_accepted(2000000);
+      read_moving_rounds();
+    join
     request_flush();
     wait_transfers(case_slides.size(), 2000000);
     if (expected_slides.size() == 0 && transfers == case_slides.size()) begin
@@ -1806,6 +2109,42 @@ module rinca_ufd_tb;
     wait_transfers(2, 200000);
     if (expected_slides.size() == 0 && transfers == 2) begin
       pass("the window after it equal to the model's");
+    end
+  endtask
+
+  // ROUNDS read while rounds are accepted holds a count from within the read
+  task automatic read_moving_rounds();
+    logic [31:0] value;
+    logic [31:0] last;
+    int accepted_before;
+    int accepted_after;
+    int reads;
+    int moving;
+    bit ordered;
+    last = '0;
+    reads = 0;
+    moving = 0;
+    ordered = 1'b1;
+    while (syn_queue.size() > 0) begin
+      accepted_before = accepted;
+      read_register(ADDRESS_ROUNDS, value);
+      accepted_after = accepted;
+      reads++;
+      if (accepted_after != accepted_before) begin
+        moving++;
+      end
+      if (value < accepted_before || value > accepted_after || value < last) begin
+        ordered = 1'b0;
+        fail($sformatf("ROUNDS reads %0d, %0d rounds accepted before the read and %0d after it", value, accepted_before,
+                       accepted_after));
+        break;
+      end
+      last = value;
+    end
+    if (ordered && moving > 0) begin
+      pass($sformatf("%0d reads of ROUNDS, %0d while rounds arrived, each within its read", reads, moving));
+    end else if (ordered) begin
+      fail($sformatf("no round arrived during %0d reads of ROUNDS", reads));
     end
   endtask
 
@@ -1910,6 +2249,37 @@ module rinca_ufd_tb;
     check_case_counters("seqerr");
     write_register(ADDRESS_ERRORS, 32'h7);
     write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+
+    // a write of one to the sequence flag in the cycle that sets it again, and a cycle on either side
+    core_reset();
+    wait_pclk(6);
+    abandon_stream();
+    check_access_edge();
+    syn_queue.push_back('{flush: 1'b0, round: 8'h00, data: case_items[0].data});
+    wait_accepted(1000);
+    for (int offset = -2; offset <= 2; offset++) begin
+      longint write_edge;
+      logic [31:0] value;
+      write_register(ADDRESS_ERRORS, 32'h1);
+      wait_pclk(4);
+      fork
+        write_register(ADDRESS_ERRORS, 32'h1);
+        begin
+          watch_access(write_edge);
+          accept_at(write_edge - 1 + offset, item_t'{flush: 1'b0, round: 8'h00, data: case_items[1].data});
+        end
+      join
+      read_register(ADDRESS_ERRORS, value);
+      if (value === 32'(offset >= 0)) begin
+        pass($sformatf("sequence error set %0d cycles after the clear: ERRORS %08h", offset, value));
+      end else begin
+        fail($sformatf("sequence error set %0d cycles after the clear: ERRORS %08h, expected %08h", offset, value,
+                       32'(offset >= 0)));
+      end
+    end
+    expect_register("every round after the first out of sequence", ADDRESS_SEQ_ERRORS, 32'd5);
+    core_reset();
+    wait_pclk(6);
   endtask
 
   task automatic test_apb();
@@ -2131,6 +2501,7 @@ module rinca_ufd_tb;
     write_register(ADDRESS_IRQ_ENABLE, 32'h5);
     wait_stalled(1, 400000);
     abandon_stream();
+    request_flush();
     for (int i = 0; i < 20; i++) begin
       syn_queue.push_back(case_items[i]);
     end
@@ -2145,6 +2516,7 @@ module rinca_ufd_tb;
     end
     wait_pclk(5);
     expect_register("nothing held after the core reset", ADDRESS_STATUS, 32'h0, 32'h7F1F);
+    expect_register("the pending flush dropped by the core reset", ADDRESS_CTRL, CTRL_RESET);
     expect_register("IRQ_ENABLE back to its reset value", ADDRESS_IRQ_ENABLE, 32'h0);
     expect_register("SLIDES back to zero", ADDRESS_SLIDES, 32'h0);
     expect_register("ROUNDS back to zero", ADDRESS_ROUNDS, 32'h0);
@@ -2180,6 +2552,36 @@ module rinca_ufd_tb;
     expect_register("the aborted write is not repeated", ADDRESS_IRQ_ENABLE, 32'h4);
     wait_pclk(20);
     expect_register("the aborted write is not repeated later", ADDRESS_IRQ_ENABLE, 32'h4);
+
+    // an apb reset at its minimum length in every pclk cycle of a write, which may land or not but never twice
+    for (int offset = -3; offset < 10; offset++) begin
+      logic [31:0] kept;
+      logic [31:0] written;
+      read_register(ADDRESS_IRQ_ENABLE, kept);
+      written = kept ^ 32'h7;
+      fork
+        begin
+          repeat (-offset) @(negedge pclk);
+          apb_access(1'b1, ADDRESS_IRQ_ENABLE, written, value, error, cycles);
+        end
+        begin
+          repeat (offset) @(negedge pclk);
+          apb_reset();
+        end
+      join
+      wait_pclk(2);
+      read_register(ADDRESS_IRQ_ENABLE, value);
+      if (value === kept || value === written) begin
+        pass($sformatf("apb reset %0d pclk cycles after a write starts: IRQ_ENABLE %08h, written %08h over %08h",
+                       offset, value, written, kept));
+      end else begin
+        fail($sformatf("apb reset %0d pclk cycles after a write starts: IRQ_ENABLE %08h, written %08h over %08h",
+                       offset, value, written, kept));
+      end
+      write_register(ADDRESS_IRQ_ENABLE, kept);
+      wait_pclk(12);
+      expect_register($sformatf("the write cut at pclk cycle %0d is not repeated", offset), ADDRESS_IRQ_ENABLE, kept);
+    end
 
     // apb reset alone at its minimum length, with no access
     apb_reset();
