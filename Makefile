@@ -13,6 +13,7 @@ include flow/flow.mk
 include scripts/netsim.mk
 include scripts/targets.mk
 include scripts/bus_plan.mk
+include scripts/views.mk
 include model/murphi/murphi.mk
 
 # what CI runs at every landing
@@ -43,7 +44,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds views $(BUILD)/bus_plan.rst
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(STAGE_TIME) signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
 	  if $(MAKE) --no-print-directory $$check; then \

@@ -7,6 +7,7 @@ read_constraints
 set_layers
 set_dont_use $dont_use
 global_route -verbose -congestion_report_file [file normalize $build/route_detail_congestion.rpt]
+write_guides $build/route.guide
 
 # antennas
 # the kit's technology file states no antenna rules, so this check finds nothing to repair;

@@ -23,6 +23,11 @@ set slang_args [list --top $top -D SYNTHESIS --ignore-assertions -G ENGINES=$eng
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
 }
+# a run for the cells of each unit keeps the hierarchy, and writes no netlist
+set units [info exists ::env(SYNTH_UNITS_OUTPUT)]
+if {$units} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $top
@@ -30,7 +35,7 @@ hierarchy -check -top $top
 # generic synthesis
 # no adder map and no abc here, so that the mapping below gets whole cones with the delay target;
 # carries use a parallel prefix, as a ripple chain is too slow at this period
-synth -top $top -flatten -noabc -extra-map $carry_map
+synth -top $top {*}[expr {$units ? "" : "-flatten"}] -noabc -extra-map $carry_map
 opt_clean -purge
 
 # flops keep the register names of the rtl, for a quick equivalence check
@@ -62,11 +67,15 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 
 # reports
-tee -o $build/synth_check.txt check -mapped
 set stat_args {}
 foreach lib [concat $synth_libs $macro_libs] {
   lappend stat_args -liberty $lib
 }
+if {$units} {
+  tee -q -o $::env(SYNTH_UNITS_OUTPUT) stat -top $top {*}$stat_args
+  exit
+}
+tee -o $build/synth_check.txt check -mapped
 tee -o $build/synth_stat.txt stat {*}$stat_args
 check -assert -mapped
 
