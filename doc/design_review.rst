@@ -113,3 +113,57 @@ Second review
      - After an overflow, keep bits had no store, and one mark served two rounds, so the result depended on engine timing.
      - The sweep keeps queued and keep bits in two-bit bitmaps in 20 spare words of each vertex bank. Marks are cleared in the check pass.
      - Bench ``test=dense``.
+
+Slide-time review
+-----------------
+
+The changes proposed to bring the slide to its budget (model chapter, section
+Phase estimate) were reviewed once before any RTL, by reading them against
+the specification, the interface description and the RTL, for failures at
+limits, errors and mode changes. The review stopped at the fifth serious
+fault. None of the reviewed changes is in the RTL yet, so the last column
+names the test that each change must bring with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - test that must cover it
+   * - CR-1
+     - critical
+     - The recent-visit filter compares a VISIT with all eight ``buffer`` records of the store word being assembled. These registers have no reset and are written only by appends, so at the start of a lane's first tree in a slide, the slots at and above ``tail[2:0]`` still hold records from the previous slide. A cluster that spans the commit line is peeled again in the next slide with the same vertex indices. Its VISIT to such a vertex matches a stale slot and is dropped, so the vertex and its subtree are never recorded and the flips below it are lost. After a core reset the same slots hold unknown values.
+     - Compare only the slots below ``tail[2:0]`` of the current word, or clear per-slot valid bits at each lane start and at reset. Qualify the address register, delay line and result register compares by their valid bits and by kind VISIT.
+     - Bench ``test=workload`` and ``test=pheno`` masks over consecutive slides, and directed vectors whose tree in slide n+1 revisits a vertex held in the lane's last store word of slide n.
+   * - CR-2
+     - critical
+     - A tree larger than 2,048 vertices (p99 of the uncorrelated workload is 2,230) raises ``help`` at 64 unscanned records, so a second lane is helping when the owner's store fills. ``lend_grant`` needs every lane idle or waiting, and the helper is neither, so no store is lent. The helper cannot finish because its end needs the owner's queue drained, and the owner cannot issue VISITs. The peel hangs and no mask is produced. ``waiting`` also reads only the owner's own visit queue, so it stays low when the pending entries are in the helper's queue.
+     - A helper whose owner waits for stores must count as idle for ``lend_grant``, and its own store is lent with the others. The helper's fetches follow the owner's segment map, and ``waiting`` covers both queues. Otherwise a tree that takes help must not grow past one store.
+     - Directed vectors with one cluster of about 2,500 vertices, and a bench check that every slide of ``test=workload`` commits.
+   * - CR-3
+     - critical
+     - With defects in the clear, the ingest must read the ring word of slot ``w div 6`` before the lockstep clear reaches word ``w``. The round write from the holding register has priority on the single ring port, and ``syn_ready`` stays high during the load while fewer than 64 rounds are held. In the first slide of the saturated workload stream, rounds 34 to 63 are accepted back to back from the cycle the load starts, so the ring port writes for 30 cycles while the banks clear words 0 to about 30. Slots 0 to 4 are then cleared with stale or missing events, and their defects are lost.
+     - Hold ``syn_ready`` low from ``load_start`` until the last slot's ring word has been read, or add a clear hold from the ingest to the vertex banks and to the frontier's assembly register. The merge of carried events already finishes before the load, so it needs no change.
+     - Bench ``test=workload`` and ``test=wrap`` (first slide of a saturated stream), and ``test=backpressure`` with a burst of rounds placed at the load start. An ingest assertion that each slot's word is read before the clear reaches it.
+   * - CR-4
+     - critical
+     - The dispatcher passes a candidate over when its find meets ``lane_root`` of a lane that is not idle. A helper lane is not idle, but its ``lane_root`` still holds the root of its last tree, which can be from the previous slide. Lane 1 peels a cluster rooted at vertex R in slide n. In slide n+1 lane 0 takes help from lane 1, and a cluster whose union-find root is again R is dispatched meanwhile. ``parent_taken`` or ``same_cluster`` fires on R, every candidate of that cluster is passed over, and the cluster is never peeled.
+     - Load the owner's root into the helper's ``lane_root`` at the join, or leave helpers out of the two compares.
+     - Directed vectors in which a root of slide n recurs as a root in slide n+1 while a large tree takes help, and a dispatcher assertion that every candidate passed over is marked by the end of the peel.
+   * - CR-5
+     - major
+     - The flush slide of the ``carry`` vectors must take 308 cycles (``B + 2W + S + 13``), and the bench allows at most 311. With the bitmap frontier, a check pass reads all 77 ping words even when the list is empty, and the new load still clears 224 words. The quiet flush slide then takes at least 224 + 77 + 39 = 340 cycles, so ``test=flush`` fails. Neither the spec's section Flush nor the bench figure is in the proposal's list of changes.
+     - Keep an occupancy flag for each bitmap word, set when the word is written and cleared when it is read, so that the reader skips empty words and an empty pass stays at ``S + 2``. Derive the new fixed slide time in section Flush and update the bench's count and margin.
+     - Bench ``test=flush`` on the ``carry`` vectors against the new count.
+
+Minor findings of the same review: the OVERFLOWS register and the STATUS
+sweep bit need a stated meaning once the frontier cannot overflow (reading
+zero, or an error response that ``test=apb`` must expect); a paired edge read
+can put two entries into a visit queue that counts one credit for it; a VISIT
+dropped by a filter must still return its entry and credit; the spare bypass
+returns responses in grant order, which both protocol models must then allow;
+the new time-edge layout is seen by the peel lanes as well; and the model's
+figures leave out the floor of one cycle a bitmap word.

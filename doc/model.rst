@@ -231,82 +231,238 @@ error.
 Phase estimate
 --------------
 
-``python3 model/phase_estimate.py`` decodes 1,000 slides of each workload
-(seeds 11 and 12, about 30 seconds on two processes) and prices the
-operation counts of each slide with these rates:
+``python3 model/phase_estimate.py`` estimates the cycles of each slide phase
+of the RTL. It replays the growth of every window request by request, in the
+order in which an engine issues them, runs the requests of each pass through
+a cycle model of the engines' request ports and the banks, and prices the
+peel from the trees that the lanes search. The replay computes its own flip
+mask and growth rounds and stops with an error when they differ from the
+reference model's, so the counts always belong to the decoding function.
 
-=================== ============================================================
-item                rate
-=================== ============================================================
-find hop            5 cycles for every vertex or edge bank access
-engine              8 accesses in flight
-vertex bank         one READ a cycle, one writing operation every two cycles
-edge bank           one EREAD a cycle, one GROW every two cycles
-frontier            one entry handed out and one append taken a cycle
-pass barrier        12 cycles
-load                224 cycles of clear, one cycle a defect and 34 cycles
-peel lane           one access issued a cycle, four lanes
-=================== ============================================================
+=================================== ==========================================================
+command                             result
+=================================== ==========================================================
+``python3 model/phase_estimate.py`` 1,000 slides of each workload (seeds 11 and 12), the phase
+                                    table, its bounds and the workload figures, in about two
+                                    minutes on four processes
+``... --case CASE.syn``             the steady slides of a case (all but the first and the
+                                    last), one line a slide
+``... --engines N``                 the same with N engines
+``... --candidates``                prices the candidate changes and their sets, on the
+                                    uncorrelated workload or on a case
+=================================== ==========================================================
 
-A pass takes the largest of its latency bound (all accesses times 5 cycles
-over the contexts of the enabled engines, and at least its longest chain of
-dependent hops), its busiest vertex bank, its edge banks, and its frontier
-hand-outs and appends, plus the barrier. The growth phase is the sum of its
-passes, the check pass that ends growth included. A peel lane takes each
-cluster in two halves. The search costs one cycle an EREAD and a VISIT, and at
-least 10 cycles a tree level. The reverse pass costs one cycle a READ and a
-TOGGLE, and at least 10 cycles a level. The root's path to the boundary adds
-5 cycles a step. The peel phase is the largest of the lane finish time, the
-vertex and edge bank loads and the candidate count, plus a barrier for the
-peel and one for the commit.
+``--slides`` and ``--jobs`` set the slides of a workload and the processes.
 
-The figures are estimates, not measurements, and rest on these
-simplifications:
+Growth
+~~~~~~
 
-* The finds, links and merges run in one sequential order, the list order, so
-  no LINK fails and no find restarts. Path lengths come from that order.
-* Each access holds one engine context for one 5-cycle hop. Crossbar
-  arbitration costs nothing beyond the bank rates.
-* The vertex bank load is counted for each bank (``v mod 8``), and the edge
-  bank load is spread evenly over the four banks.
-* A kept entry sends GROW to every existing edge, full or not.
-* A sweep pass hands out all 4,896 vertices at the frontier's rate of one a
-  cycle, with one more write for each vertex (POP and BMSET, or BMTAKE).
-* Clusters go to the first free lane in candidate order, 15 cycles after the
-  dispatcher reaches their candidate. A cluster of more than 2,048 vertices
-  waits for all lanes.
-* Clearing marks, the flip transfers and the carried events are inside the
-  barriers.
+The replay follows the engine of the *RINCA-UFD slice specification*,
+section Engines. A check pass entry costs a POP, a READ for each step of its
+find and a COMPRESS for each of the first four path vertices that do not
+point at the root. A grow pass entry that is kept costs a GROW for each
+existing edge in neighbour order, and for each edge that becomes full a MARK
+of the far vertex, the finds of both ends (the first from the root on which
+the entry's last union ended, each stopping at the other's root), a LINK and
+a MERGE unless the merge is left out. An entry that is not kept, or that grew
+an edge from empty, costs a MARK. The entries are replayed in list order and
+dealt to the engines in turn. An engine's root table takes a root three of
+its entries after the find that reached it, since those entries are already in
+flight when the response returns. With that delay the replay's check passes
+read as often as the RTL's (18,477 against 18,441 READs over the seven slides
+measured below).
 
-Mean cycles a slide (p99 and maximum of the total over the 1,000 slides), with
-entries of clusters that have boundary contact dropped in the check pass:
+Each pass is then run cycle by cycle with these rules:
 
-================ ======= ============== ================ =============== ====== ========= =========
-workload         engines load and clear growth and union peel and commit total  total p99 total max
-================ ======= ============== ================ =============== ====== ========= =========
-uncorrelated     1       405            30,646           10,639          41,690 71,069    85,832
-uncorrelated     2       405            19,678           10,639          30,722 57,158    70,026
-uncorrelated     4       405            17,628           10,639          28,673 55,294    68,130
-uncorrelated     8       405            17,628           10,639          28,673 55,294    68,130
-phenomenological 1       405            3,632            1,654           5,690  19,802    24,478
-phenomenological 2       405            2,639            1,654           4,698  16,086    19,732
-phenomenological 4       405            2,620            1,654           4,679  15,900    19,641
-phenomenological 8       405            2,620            1,654           4,679  15,900    19,641
-================ ======= ============== ================ =============== ====== ========= =========
+================== ===================================================================
+item               rule
+================== ===================================================================
+hand-out           up to four entries a cycle, each to an engine with a free context,
+                   whose first request may issue 2 cycles later
+context            8 an engine, each with one request at a time and the next 5 cycles
+                   after the grant, except a COMPRESS that is not the last
+GROW               2 cycles of graph lookup before it, 3 more for each direction
+                   without an edge before the first
+request port       one request a cycle into the address register or its spare, and
+                   the held request is offered every cycle until granted
+bank               one grant a cycle, round-robin over the requesters, and none in the
+                   cycle in which a write granted two cycles earlier is written back
+pass barrier       12 cycles
+load               224 cycles of clear, 42 cycles and one cycle a defect
+================== ===================================================================
 
-At ENGINES = 4 the uncorrelated workload misses the slide target of 15,300
-cycles by about 13,400 cycles. Growth and union take 17,628 cycles. Without
-the contact drop they took 44,928, because the entries of clusters that can
-no longer grow kept the list over 1,024 entries in nearly every window. With
-it, 473 windows in 1,000 still overflow a list at least once, mostly in growth
-round 5, and each overflow costs two sweep passes of 4,896 vertices. Without
-the sweeps the passes would take 13,633 cycles, bound by the frontier's one
-entry a cycle and by the busiest vertex bank, the one that holds the root of a
-large cluster (1.5 times the mean bank load). The peel and commit phase takes
-10,639 cycles, set by the lane that peels the largest cluster (900 vertices on
-average) at one access a cycle. Eight engines are no faster than four,
-because at four engines no pass is bound by engine latency.
+Peel
+~~~~
 
-The phenomenological workload meets the target on average (4,679 cycles at
-ENGINES = 4). One slide in a hundred needs 15,900 cycles or more. These are
-windows with a cluster of about 500 vertices and 14 to 16 growth rounds.
+The peel replay searches each tree as a lane does and counts its scan steps
+(6 for the root, 5 for every other record, since the scan passes over the
+tree edge but not over a missing edge), its EREADs and VISITs, the records of
+its reverse pass (from the last record whose vertex held a defect), its
+TOGGLEs, the steps of the residue walk and its BFS levels. A tree costs:
+
+================== ===================================================================
+part               cycles
+================== ===================================================================
+search             the scan steps, and 16 a level while the scan waits for appends
+reverse            0.86 a record, 1.63 a TOGGLE and 4.1 a level
+residue            10.4 a step of the walk
+dispatcher         7 for each candidate passed over, 6 a hop of each root find
+================== ===================================================================
+
+The trees go to the first free lane in candidate order, and a tree of more
+than 2,048 records waits for every lane. The peel phase ends with the last
+lane or the dispatcher, plus 6 cycles, and the commit takes one cycle. The
+search, reverse and residue rates were fitted to the 322 trees of the
+measured run below.
+
+Model against the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was measured at commit 3ca8e57 in the bench's workload run
+(``test=workload``, seed 1, vectors ``workload``), with a monitor of the
+sequencer phase, the engines' request ports, the banks, the frontier and the
+peel lanes added to a copy of the bench that is not committed. The run printed
+``FIGURE slide_cycles 23755``, as the committed bench does at that commit.
+Means over the seven steady slides (slides 1 to 7), against
+``python3 model/phase_estimate.py --case tests/cases/workload.syn``:
+
+====================== ======== ====== =============
+phase                  measured model  model/measured
+====================== ======== ====== =============
+load and clear         416      415    1.00
+check passes           4,725    5,051  1.07
+grow passes            11,154   10,666 0.96
+peel and commit        7,445    7,415  1.00
+slide                  23,740   23,547 0.99
+====================== ======== ====== =============
+
+The resources behind the phases, a slide on the same slides:
+
+=============================================================== ======== ======
+resource                                                        measured model
+=============================================================== ======== ======
+cycles in which the busiest engine port held a request           15,054   15,096
+requests granted to the engines                                  36,454   35,610
+request cycles refused                                           22,979   24,076
+refusals at a bank that was writing back                         14,018   14,030
+busiest vertex bank, port cycles summed over the passes          6,948    6,812
+busiest edge bank, port cycles summed over the passes            5,144    5,129
+frontier hand-outs                                               12,774   12,778
+frontier appends                                                 9,296    9,300
+sweep passes                                                     0.86     0.86
+sweep pass cycles                                                2,203    2,158
+records of the largest tree                                      956      956
+cycles of the largest tree on its lane                           6,756    6,686
+busy cycles of all four peel lanes                               16,551   16,594
+=============================================================== ======== ======
+
+A read costs a bank one port cycle and a writing operation two. The grow
+passes of the RTL read 15% more than the replay (30,385 against 26,332 READs
+over the seven slides), because finds that run side by side meet paths that
+another engine has not compressed yet. The replay leaves out the append
+register, the graph stage that the contexts of an engine share and failed
+LINKs.
+
+The bench's phenomenological run (``test=pheno``, seed 3), measured the same
+way, gave 432, 872, 1,900 and 2,123 cycles for the four phases (5,327 a
+slide), and the model gives 427, 965, 1,879 and 2,101 (5,373). For its second
+slide at one, two and four engines the bench's engine run printed 10,078,
+7,483 and 6,214 cycles (``signoff run signoff/rinca_ufd.toml --only bench``
+at 3ca8e57), and ``--case tests/cases/pheno.syn --engines N`` gives 10,431,
+7,558 and 6,346. Issuing an entry's GROWs back to back costs 2.1% more grow
+cycles in the model, and R0 in the run records measured 2.2% more for that
+trial at an earlier commit.
+
+What binds
+~~~~~~~~~~
+
+Over 1,000 slides of each workload at ENGINES = 4:
+
+================ ======== ====== ====== =============== ====== =========
+workload         load     check  grow   peel and commit total  total p99
+================ ======== ====== ====== =============== ====== =========
+uncorrelated     413      4,942  10,616 7,409           23,380 38,576
+phenomenological 413      859    1,781  1,998           5,050  13,048
+================ ======== ====== ====== =============== ====== =========
+
+Growth is bound by the engines' request ports. On the uncorrelated workload
+the busiest port holds a request in 14,946 of the 15,558 growth cycles, and
+23,521 request cycles a slide are refused against 35,621 grants. Of the
+refusals, 13,753 meet a bank that is writing back and the rest lose the
+round-robin to another engine. Granted without a refusal, the requests would
+keep each port busy for 8,905 cycles, while the busiest bank of each pass
+needs 6,854 port cycles summed over the passes (vertex banks) or 5,139 (edge
+banks). The sweep passes after an overflow take 2,555 cycles a slide on
+average.
+
+The peel is bound by the lane of the largest cluster, 900 records on average,
+which takes 6,346 of the 7,409 cycles. Its scan steps one direction a cycle,
+about 5 cycles a record, and its reverse pass about 1.2 cycles a record.
+
+Candidate changes
+~~~~~~~~~~~~~~~~~
+
+``--candidates`` prices each change alone on the RTL and then in sets. The
+standard cells of a set must fit the frozen outline, which leaves about
+600 um2 (from 48% to 49% of the core). The cell figures are estimates: the
+engine was synthesized alone with 4, 5, 6 and 8 contexts (893, 1,019, 1,153
+and 1,397 um2) and the crossbar with 14 and 18 requesters (1,164 and
+1,472 um2), with the flow's libraries at 3ca8e57, and the other figures come
+from flop counts and the logic around them.
+
+======================== ===== ====== ====== ==================================================================
+change                   cells stream case   mechanism
+======================== ===== ====== ====== ==================================================================
+RTL                      0     23,410 23,547
+bitmap frontier          50    19,721 19,813 2-bit vertex bitmaps in the list SRAMs, handed out in index order,
+                                             with no MARK, POP or sweep
+spare bypass             80    21,929 22,069 the spare request goes first when the held one's bank is writing
+                                             back
+contact filter           40    21,812 22,162 no push into a cluster whose root answered with contact
+paired GROW              200   21,958 22,072 one GROW for the NE and SW edges, and for the PAST and FUTURE
+                                             edges, when they share a bank word
+defects in the clear     80    23,233 23,368 the clear writes each record with its detection event
+edge write skip          120   22,690 22,815 an edge bank writes back only a changed word
+GROW burst               100   23,625 23,774 an entry's GROWs back to back
+second request port      700   20,778 20,920 two address registers an engine
+5 engines x 5 contexts   -400  23,179 23,316
+5 engines x 6 contexts   275   22,413 22,579
+6 engines                3,100 21,204 21,377
+8 engines                6,200 20,143 20,301
+two-lane peel            160   22,202 22,309 an idle lane scans the odd records of a large tree
+recent-visit filter      120   23,410 23,547 no VISIT to a vertex in flight or just appended
+paired EREAD             240   22,418 22,545 the lanes scan and read the same pairs in one step
+level-synchronous peel   350   23,296 22,927 all lanes on each BFS level, which changes the decoding function
+======================== ===== ====== ====== ==================================================================
+
+The stream column is the mean over 400 uncorrelated slides
+(``--candidates --slides 400``, seed 11) and the case column the mean over
+the workload case's steady slides (``--case tests/cases/workload.syn
+--candidates``). Changes that act on one phase only pay off once the other
+phase has come down, so the sets matter more than the single figures:
+
+========================= ===== ==== ===== ===== ===== ====== ====== =========
+set                       cells load check grow  peel  stream case   p99
+========================= ===== ==== ===== ===== ===== ====== ====== =========
+growth changes            450   236  2,623 6,689 7,382 16,930 17,076 27,639
+and two-lane peel         610   236  2,623 6,689 6,173 15,721 15,838 27,466
+chosen                    570   236  2,855 6,651 5,392 15,134 15,243 25,458
+chosen, edge write skip   690   236  2,855 6,425 5,392 14,908 15,017 25,165
+smallest at 14,500        1,365 236  2,608 6,054 5,392 14,291 14,397 24,355
+all, 8 engines            7,290 236  2,233 5,132 5,392 12,993 13,118 22,833
+========================= ===== ==== ===== ===== ===== ====== ====== =========
+
+The growth changes are the bitmap frontier, the spare bypass, the contact
+filter, paired GROW and the defects in the clear. The chosen set adds the
+two-lane peel, the recent-visit filter, paired EREAD and five engines of five
+contexts, which pays for most of the rest. The phases and p99 are the
+stream's.
+
+No set within the outline reaches 14,500 cycles. The chosen set predicts
+15,134 cycles a slide (15,243 on the case), within the 15,300 target by less
+than the model's error. Its growth is still bound by the request ports,
+whose busiest one holds a request in 80% of the growth cycles, and its peel
+by the lane of the largest tree, whose VISITs leave one at a time in search
+order and whose reverse pass runs alone. The smallest set that reaches
+14,500 needs a sixth context in each engine and the edge write skip, about
+1,365 um2 of cells, more than twice what the outline leaves.
