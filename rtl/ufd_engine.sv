@@ -234,7 +234,6 @@ module ufd_engine
   // combinational grant steers these two registers and never reaches the
   // contexts in the same cycle.
   logic [CONTEXTS-1:0]     issue_grant;
-  logic [CONTEXT_BITS-1:0] issue_index;
   logic                    issue_fire;
   logic [CONTEXTS-1:0]     req_context;
   logic                    req_discard;
@@ -254,7 +253,6 @@ module ufd_engine
   logic [DATA_BITS-1:0]    spare_data;
   logic [CONTEXTS-1:0]     spare_context;
   logic                    spare_discard;
-  logic [STAMP_BITS-1:0]   spare_stamp;
 
   assign address_free = !spare_valid;
   assign issue_fire = (request != '0) && address_free && !grow_request;
@@ -269,7 +267,7 @@ module ufd_engine
     .request     (request),
     .advance     (issue_fire),
     .grant       (issue_grant),
-    .grant_index (issue_index)
+    .grant_index ()
   );
 
   always_comb begin
@@ -280,6 +278,25 @@ module ufd_engine
 
   assign new_valid = issue_fire || grow_issue;
 
+  // the granted context's request, selected by the one-hot grant in one AND-OR level
+  logic [OP_BITS-1:0]   issue_op;
+  logic [ADDR_BITS-1:0] issue_addr;
+  logic [DATA_BITS-1:0] issue_data;
+  logic                 issue_discard;
+
+  always_comb begin
+    issue_op = '0;
+    issue_addr = '0;
+    issue_data = '0;
+    issue_discard = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      issue_op |= {OP_BITS{issue_grant[c]}} & request_op[c];
+      issue_addr |= {ADDR_BITS{issue_grant[c]}} & request_addr[c];
+      issue_data |= {DATA_BITS{issue_grant[c]}} & request_data[c];
+      issue_discard |= issue_grant[c] && request_discard[c];
+    end
+  end
+
   always_comb begin
     if (grow_issue) begin
       new_op = OP_GROW;
@@ -288,11 +305,11 @@ module ufd_engine
       new_context = found_context;
       new_discard = 1'b0;
     end else begin
-      new_op = request_op[issue_index];
-      new_addr = request_addr[issue_index];
-      new_data = request_data[issue_index];
+      new_op = issue_op;
+      new_addr = issue_addr;
+      new_data = issue_data;
       new_context = issue_grant;
-      new_discard = request_discard[issue_index];
+      new_discard = issue_discard;
     end
   end
 
@@ -321,7 +338,6 @@ module ufd_engine
       req_data <= spare_data;
       req_context <= spare_context;
       req_discard <= spare_discard;
-      req_stamp <= spare_stamp;
     end else if (req_open && new_valid) begin
       req_op <= new_op;
       req_addr <= new_addr;
@@ -339,7 +355,6 @@ module ufd_engine
       spare_data <= new_data;
       spare_context <= new_context;
       spare_discard <= new_discard;
-      spare_stamp <= hop_clock;
     end
   end
 

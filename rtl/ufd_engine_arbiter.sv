@@ -10,22 +10,39 @@ module ufd_engine_arbiter #(
   output logic [INDEX_BITS-1:0] grant_index
 );
 
-  logic [WIDTH-1:0] last;
+  // Requests after the last grant come first. The register holds that mask rather than
+  // the last grant, so that the grant does not wait on a prefix of the last one.
   logic [WIDTH-1:0] after_last;
+  logic [WIDTH-1:0] after_grant;
   logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] masked_first;
+  logic [WIDTH-1:0] request_first;
 
-  // requests after the last grant come first
+  assign masked = request & after_last;
+
+  always_comb begin
+    logic masked_seen;
+    logic request_seen;
+    masked_seen = 1'b0;
+    request_seen = 1'b0;
+    for (int i = 0; i < WIDTH; i++) begin
+      masked_first[i] = masked[i] && !masked_seen;
+      request_first[i] = request[i] && !request_seen;
+      masked_seen = masked_seen || masked[i];
+      request_seen = request_seen || request[i];
+    end
+  end
+
+  assign grant = (masked != '0) ? masked_first : request_first;
+
   always_comb begin
     logic seen;
     seen = 1'b0;
     for (int i = 0; i < WIDTH; i++) begin
-      after_last[i] = seen;
-      seen = seen || last[i];
+      after_grant[i] = seen;
+      seen = seen || grant[i];
     end
   end
-
-  assign masked = request & after_last;
-  assign grant = (masked != '0) ? (masked & (~masked + 1'b1)) : (request & (~request + 1'b1));
 
   // the index is encoded from the grant so that muxes on it stay trees
   always_comb begin
@@ -39,9 +56,9 @@ module ufd_engine_arbiter #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last <= WIDTH'(1) << (WIDTH - 1);
+      after_last <= '0;
     end else if (advance) begin
-      last <= grant;
+      after_last <= after_grant;
     end
   end
 

@@ -166,12 +166,64 @@ module ufd_engine_context
   assign path_insert = step && (path_count != 3'(PATH_DEPTH));
   assign advance = (respond && result_advance) || (graph_return && (graph_outcome == G_SKIP)) || (deciding && same_root);
 
+  // control state ahead of its registers
+  logic       waiting_next;
+  logic       append_pending_next;
+  logic [2:0] path_count_next;
+  logic       request_next;
+
+  always_comb begin
+    waiting_next = waiting;
+    if (load || respond || (graph_return && (graph_outcome != G_FOUND))) begin
+      waiting_next = 1'b0;
+    end else if (graph_issue || (issue && !request_discard)) begin
+      waiting_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    append_pending_next = append_pending;
+    if (load || append_issue) begin
+      append_pending_next = 1'b0;
+    end else if (respond && result_append) begin
+      append_pending_next = 1'b1;
+    end
+  end
+
+  // the last vertex kept points at the root unless the path ran past the list
+  always_comb begin
+    path_count_next = path_count;
+    if (load || joined) begin
+      path_count_next = '0;
+    end else if (path_insert) begin
+      path_count_next = path_count + 3'd1;
+    end else if (respond && result_root && !path_full && (path_count != '0)) begin
+      path_count_next = path_count - 3'd1;
+    end else if (issue && (state == S_FOUND)) begin
+      path_count_next = path_count - 3'd1;
+    end
+  end
+
+  // The request is registered from the next state rather than decoded from the state,
+  // so that the engine's issue arbiter starts from a flop.
+  always_comb begin
+    case (state_next)
+      S_POP, S_TAKE, S_READ, S_LINK, S_MERGE: request_next = !waiting_next;
+      // a context holds one append, so a mark waits for the previous one
+      S_MARK_SELF, S_MARK_NEIGHBOUR: request_next = !waiting_next && !append_pending_next;
+      S_FOUND: request_next = !waiting_next && (path_count_next != '0);
+      S_BMSET: request_next = 1'b1;
+      default: request_next = 1'b0;
+    endcase
+  end
+
   // control registers
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_FREE;
       waiting <= 1'b0;
       append_pending <= 1'b0;
+      request <= 1'b0;
       path_count <= '0;
       path_full <= 1'b0;
       dir <= DIR_NW;
@@ -179,26 +231,10 @@ module ufd_engine_context
       cached <= 1'b0;
     end else begin
       state <= state_next;
-      if (load || respond || (graph_return && (graph_outcome != G_FOUND))) begin
-        waiting <= 1'b0;
-      end else if (graph_issue || (issue && !request_discard)) begin
-        waiting <= 1'b1;
-      end
-      if (load || append_issue) begin
-        append_pending <= 1'b0;
-      end else if (respond && result_append) begin
-        append_pending <= 1'b1;
-      end
-      // the last vertex kept points at the root unless the path ran past the list
-      if (load || joined) begin
-        path_count <= '0;
-      end else if (path_insert) begin
-        path_count <= path_count + 3'd1;
-      end else if (respond && result_root && !path_full && (path_count != '0)) begin
-        path_count <= path_count - 3'd1;
-      end else if (issue && (state == S_FOUND)) begin
-        path_count <= path_count - 3'd1;
-      end
+      waiting <= waiting_next;
+      append_pending <= append_pending_next;
+      request <= request_next;
+      path_count <= path_count_next;
       if (load || joined || (respond && result_root)) begin
         path_full <= 1'b0;
       end else if (step && !path_insert) begin
@@ -295,17 +331,6 @@ module ufd_engine_context
       S_MERGE: request_op = OP_MERGE;
       S_BMSET: request_op = OP_BMSET;
       default: request_op = OP_READ;
-    endcase
-  end
-
-  always_comb begin
-    case (state)
-      S_POP, S_TAKE, S_READ, S_LINK, S_MERGE: request = !waiting;
-      // a context holds one append, so a mark waits for the previous one
-      S_MARK_SELF, S_MARK_NEIGHBOUR: request = !waiting && !append_pending;
-      S_FOUND: request = !waiting && (path_count != '0);
-      S_BMSET: request = 1'b1;
-      default: request = 1'b0;
     endcase
   end
 
