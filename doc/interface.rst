@@ -116,7 +116,7 @@ address name          type description
 0x014   SLIDES        RO   slides committed since reset (wraps at 2^32)
 0x018   SLIDE_CYCLES  RO   bits 15:0 ``clk`` cycles of the last slide, load to peel
 0x01C   GROW_ROUNDS   RO   bits 6:0 growth rounds of the last slide
-0x020   OVERFLOWS     RO   frontier overflows since reset
+0x020   OVERFLOWS     RO   reads zero (below)
 0x024   HOP           RO   bits 3:0 longest uncontended hop in cycles, bits 15:8 vertex banks reached
 0x028   SEQ_ERRORS    RO   round-sequence errors since reset
 0x02C   ROUNDS        RO   rounds accepted since reset
@@ -145,7 +145,7 @@ bits   name        description
 0      busy        a slide is running
 3:1    phase       slide phase (0 idle, 1 load, 2 check, 3 grow, 4 peel, 5 commit)
 4      flushing    a flush is pending
-5      sweep       the current or last check pass swept the banks after an overflow
+5      (none)      reads zero
 14:8   held        rounds held (0 to 64)
 ====== =========== ==============================================================
 
@@ -164,10 +164,9 @@ bit    name        set when
 It follows the registers through a synchronizer, two to three ``pclk`` cycles
 later.
 
-OVERFLOWS counts grow passes in which an append to the ping list was
-dropped. Which vertices reach a list first depends on the engine timing, so
-when a list comes within a few entries of full the count can differ between
-engine counts; the flip masks never do.
+OVERFLOWS keeps its address and reads zero, and so does STATUS bit 5,
+because the frontier keeps its queued vertices as bitmaps, which cannot
+overflow.
 
 SLIDE_CYCLES counts from the first cycle of the load to the last cycle of the
 peel. The commit cycle that follows is not counted.
@@ -249,7 +248,7 @@ Registers:
        cleared.
      - ``test=seqerr``, with the set moved from two cycles before the write
        to two cycles after
-   * - a read of SLIDES, OVERFLOWS, SEQ_ERRORS or ROUNDS as it counts
+   * - a read of SLIDES, SEQ_ERRORS or ROUNDS as it counts
      - The read returns the count of one cycle, before or after the event.
        Both 16-bit halves of a counter change in the same cycle.
      - ``test=backpressure`` (ROUNDS), untested across the carry between the

@@ -49,17 +49,15 @@ slots. It takes the stream one item at a time:
   them, then resets the previous measurement and the sequence check. A flush
   with no round held gives no slide.
 
-Growth follows the frontier of the microarchitecture. The load puts every
-defect into the ping list. Each check pass takes the list in order (or, after
-an overflow, every marked vertex in index order), pops each entry, finds its
-root and keeps it when the root is odd and has no boundary contact. It drops
-an entry whose root has boundary contact. The grow pass pushes an entry that
-was not kept (an even cluster without contact) again, and for a kept entry grows each
-edge in neighbour order, pushes the far vertex of an edge that became full,
-unites both ends, and pushes the entry again if it grew an edge from empty. A
-push marks the vertex and appends it when the mark was clear. An append to a
-full list (1,024 entries) is dropped, which counts as an overflow and makes
-the next pair of passes sweep. The set of full edges after each round is the
+Growth follows the frontier of the microarchitecture. The load queues every
+defect in the ping bitmap. Each check pass takes the queued vertices in index
+order, finds each one's root and keeps it when the root is odd and has no
+boundary contact. It drops a vertex whose root has boundary contact. The grow
+pass queues a vertex that was not kept (an even cluster without contact)
+again, and for a kept vertex grows each edge in neighbour order, queues the
+far vertex of an edge that became full, unites both ends, and queues the
+vertex again if it grew an edge from empty. A vertex queued twice sets the
+same bit, so the frontier cannot overflow. The set of full edges after each round is the
 one of the decoding function, since every cluster vertex with an edge that is
 not full is queued at each check pass. The lists and the union-find order
 only change the operation counts.
@@ -191,10 +189,9 @@ more, when one of these fails:
   corrections differ by a stabilizer. Their XOR must have no syndrome and an
   even number of flips on data row 0, which every north-south logical
   operator crosses an odd number of times.
-* No load and no grow pass comes within 16 entries of the list size. Which
-  end of an edge grown from both ends is pushed depends on the engine order,
-  so the number of queued vertices varies by a few entries between orders.
-  Away from the limit the overflow counts do not depend on the order.
+* Which end of an edge grown from both ends is queued depends on the engine
+  order, which the bitmap frontier's index order makes irrelevant to the
+  order of the next pass.
 
 Workload figures
 ----------------
@@ -220,8 +217,10 @@ grow passes with an overflow           0.5 / 2 / 3             0 / 0 / 0
 slides with an overflow                473 of 1,000            0 of 1,000
 ====================================== ======================= =======================
 
-With uncorrelated events, the frontier list overflows in about half of the
-windows, mostly in the fifth growth round, when the clusters are largest.
+The two overflow rows were measured for the frontier lists of 1,024 entries
+that the bitmaps have since replaced. With uncorrelated events such a list
+overflowed in about half of the windows,
+mostly in the fifth growth round, when the clusters are largest.
 Entries of clusters with boundary contact are dropped by the check pass,
 since such a cluster never grows again. Before that rule, 47% of the entries
 at a check pass belonged to such clusters, and the list overflowed in 990

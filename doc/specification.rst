@@ -189,19 +189,22 @@ and the round-sequence check restarts.
 
 When the rounds that the last slide commits hold no detection event, as after
 a carried event has been decoded and the stream has gone quiet, the slide
-takes a fixed time. With ``B`` = 224 vertex bank words, ``W`` = 34 window
-rounds and a growth barrier that settles for ``S`` = 3 cycles, its phases take:
+takes a fixed time. With ``B`` = 224 words cleared in each vertex bank (the
+unused words 204 to 223 included), ``W`` = 34 window rounds and a growth
+barrier that settles for ``S`` = 3 cycles, its phases take:
 
 ======= ==================================================================== ===========
 phase   cycles                                                               count
 ======= ==================================================================== ===========
 load    two to start the clear, one a bank word, one for the ingest to see   B + W + 6
         the clear end, one of ring read latency, one a round, two to end
-check   the pass start, the settling and the pass end, on an empty list      S + 2
+check   the pass start, the settling and the pass end, on an empty bitmap    S + 2
 peel    the peel start, one of read latency, one a round, three to end       W + 5
 commit  one, after the peel                                                  1
 ======= ==================================================================== ===========
 
+The check pass keeps to ``S + 2`` because every occupancy flag of the empty
+ping bitmap is clear, so the frontier is drained from the pass start.
 ``SLIDE_CYCLES`` counts the load, the check pass and the peel, so it reads
 ``B + 2W + S + 13`` = 308 for such a slide. The testbench checks the flush
 slide of the ``carry`` vectors against this count, with a margin of 1% above
@@ -226,9 +229,9 @@ unit                function                                                    
 ``ufd_ingest``      syndrome handshake, sequence check, detection events, ring     ring buffer, 1 x ``fakeram7_64x256``
                     buffer, window load, peel candidates, carried events, flush
 ``ufd_engine``      check and grow passes, finds, unions (ENGINES copies)         none
-``ufd_frontier``    ping and pong frontier lists, sweep after an overflow          2 x ``fakeram_256x64``
+``ufd_frontier``    ping and pong frontier bitmaps, index-order hand-out           2 x ``fakeram_256x64``
 ``ufd_edge_bank``   growth state of every edge, 32 edges a word (4 copies)         4 x ``fakeram7_128x64``
-``ufd_vertex_bank`` vertex records, three a word, and keep bitmaps (8 copies)      8 x ``fakeram_256x64``
+``ufd_vertex_bank`` vertex records, three a word (8 copies)                        8 x ``fakeram_256x64``
 ``ufd_xbar``        requesters to banks, round-robin at each bank, fixed latency   none
 ``ufd_peeler``      peel dispatcher and four lanes, forest stores                  4 x ``fakeram_256x128``
 ``ufd_output``      flip accumulator, output register and handshake                none
@@ -260,7 +263,7 @@ code  phase     action
 ===== ========= =================================================================
 0     idle      waits for 34 held rounds (or a padded flush window), a free
                 output register and the enable bit
-1     load      banks cleared, window loaded, defects pushed to the ping list
+1     load      banks cleared, window loaded, defects set in the ping bitmap
 2     check     check pass of a growth round
 3     grow      grow pass of a growth round
 4     peel      peel dispatcher and lanes
@@ -268,12 +271,14 @@ code  phase     action
 ===== ========= =================================================================
 
 The engine-enable mask is taken from the register file when a slide starts
-and held for the slide. After the load, the sequencer alternates check and
-grow passes. A pass ends when the frontier has handed out its last entry, has
-written its last append, and every enabled engine is idle, which is the growth
-barrier. A check pass that keeps no entry leads to the peel, and so does the
-check pass after the 64th grow pass, whatever it keeps. That last check pass
-pops every queued entry, so no mark is left set for the peel.
+and held for the slide. The first check pass starts once the load is done and
+the frontier has written the last defect to the ping bitmap. The sequencer then
+alternates check and grow passes. A pass ends when the frontier has handed out
+its last entry, has written its last append, and every enabled engine is idle,
+which is the growth barrier. A check pass that keeps no entry leads to the
+peel, and so does the check pass after the 64th grow pass, whatever it keeps.
+Growth never sets the mark bit, so every mark is clear for the peel from the
+load's clear on.
 
 Vertex banks
 ~~~~~~~~~~~~
@@ -291,35 +296,29 @@ bits   field         use
 17     parity        cluster parity at a root
 18     contact       boundary contact at a root
 19     defect        detection event, consumed by the peel
-20     mark          queued flag during growth, visited flag during the peel
+20     mark          visited flag during the peel
 ====== ============= =====================================================
 
-Words 0 to 203 hold records. Words 204 to 223 hold the keep bitmap used after
-a frontier overflow, two bits a vertex: bank index ``x`` sits in word ``204 +
-x div 32`` at bit ``2 (x mod 32)`` (queued) and the bit above it (keep).
+Words 0 to 203 hold records, and words 204 to 223 are not used. A clear
+writes every word in 224 cycles, all banks at once, with each record a root of
+rank 0 (``parent = v``) and every other field zero. It still runs over the
+unused words, so that the load takes the time given under Flush.
 
-A clear writes every word in 224 cycles, all banks at once, with each record
-a root of rank 0 (``parent = v``) and every other field zero.
-
-Each operation acts atomically on one record (or one bitmap pair) and returns
-the record as it was before, with a flag in response bit 21:
+Each operation acts atomically on one record and returns the record as it was
+before, with a flag in response bit 21:
 
 ========== ==== ============================================================== =========
 operation  code change                                                          flag
 ========== ==== ============================================================== =========
 READ       0    none                                                            0
-POP        1    mark cleared                                                    0
 COMPRESS   2    parent set to data[12:0], only if the vertex is not a root      0
 LINK       3    parent set to data[12:0], only if the vertex is a root of rank  1 if set
                 data[16:13]
 MERGE      4    at a root, parity ^= data[0], contact \|= data[1], rank +=      1 if root
                 data[2]
-MARK       5    mark set                                                        0
-SETDEF     6    defect, parity and mark set                                     0
+SETDEF     6    defect and parity set                                           0
 TOGGLE     7    defect toggled                                                  0
 VISIT      8    if the mark is clear, mark set and rank set to data[2:0]        1 if set
-BMSET      9    queued bit set, keep bit set to data[0]                         0
-BMTAKE     10   queued and keep bits cleared (response bit 0 is the old keep)   old queued
 ========== ==== ============================================================== =========
 
 A LINK carries the parity and contact that its own swap returns to the new
@@ -391,35 +390,38 @@ the entry's last union or merge ended, and a find that meets the root found
 for the other end stops there, because both ends are then in one cluster.
 Such a find leaves its path uncompressed.
 
-Check pass, for each entry (vertex ``v``):
-
-* from a list: POP ``v`` (clears its queued mark), find its root, drop the
-  entry if the root has boundary contact, since that cluster never grows
-  again, and otherwise append ``(v, keep)`` to the pong list, with the entry
-  kept when the root has odd parity;
-* in a sweep: POP ``v``, stop if its mark was clear, otherwise find and decide
-  as above and write the decision with BMSET (nothing for a dropped entry).
+In a check pass, an entry (vertex ``v``) finds its root, starting with a READ
+of ``v``. The entry is dropped when the root has boundary contact, since that
+cluster never grows again. Otherwise ``v`` is appended to the pong bitmap,
+kept when the root has odd parity.
 
 Each engine keeps the last eight roots that its finds reached in the current
-check pass, with their parity and contact. A find whose POP or READ returns
-one of them as parent takes the decision from this table without reading the
-root, and still compresses its path. No union runs in a check pass, so the
+check pass, with their parity and contact. A find whose READ returns one of
+them as parent takes the decision from this table without reading the root,
+and still compresses its path. No union runs in a check pass, so the
 table holds for the pass. It is emptied whenever the engine is not busy, which
 it is at every pass barrier.
 
-Grow pass, for each entry (``v`` and its keep bit, from the pong list, or in a
-sweep from BMTAKE, stopping when the vertex was not queued):
+In a grow pass the frontier hands out the kept entries only, and queues the
+others (even clusters without contact) again itself, because a later union can
+make their clusters odd. An entry (vertex ``v``) GROWs each existing edge of
+``v`` in neighbour order. Where the old state was 1, the edge is now full. For
+a full boundary edge, the entry MERGEs contact into the root of ``v``. For a
+full edge to ``w``, it unites ``v`` and ``w`` and then pushes ``w``. It pushes
+``v`` again if one of its edges was grown from 0. A push is an append to the
+ping bitmap, with no bank access.
 
-* not kept (an even cluster without contact): push ``v`` again, because a
-  later union can make its cluster odd;
-* kept: GROW each existing edge of ``v`` in neighbour order. Where the old
-  state was 1, the edge is now full. For a full boundary edge, MERGE contact
-  into the root of ``v``. For a full edge to ``w``, push ``w`` and unite ``v``
-  and ``w``. Push ``v`` again if one of its edges was grown from 0.
+A push is left out when the entry's cluster has boundary contact, because the
+next check pass would drop it. The context takes the contact from every vertex
+record that the entry reads in the pass and from every MERGE of contact that
+it makes. A contact bit set in any record means that the cluster has contact,
+or will have once the merges of the pass land, because contact is only ever
+added at a root and every union carries it to the new root. A push made while
+another engine merges contact into the same cluster still happens and is
+dropped by the next check pass, so the filter changes the work and never the
+full edges.
 
-A push is a MARK of the vertex, followed by an append to the ping list when
-the mark was clear, so that a list never holds a vertex twice. A union finds
-both roots, links the root with the lower (rank, index) pair under the other
+A union finds both roots, links the root with the lower (rank, index) pair under the other
 (LINK), restarts from the finds when the LINK fails, and otherwise merges the
 returned parity and contact into the new root with a rank increment when the
 ranks were equal. When the returned parity is even, without contact, and the ranks
@@ -427,32 +429,65 @@ differed, the merge would change nothing and is left out. Keep decisions are all
 union of the round, so that the full edges after each round do not depend on
 the engine interleaving or on ENGINES.
 
-Every cluster vertex that still has an edge that is not full is in the list at
-the start of every check pass, so the active clusters are exactly those of
-the decoding function.
+Every vertex of a cluster without boundary contact that still has an edge
+that is not full is queued at the start of every check pass, so the active
+clusters are exactly those of the decoding function.
 
 Frontier
 ~~~~~~~~
 
-The ping list (list 0) and the pong list (list 1) each hold 1,024 entries, four
-14-bit entries a word (``{keep, vertex}`` at bits ``[14 n +: 14]``). The load
-and the grow passes append to the ping list, the check pass reads the ping
-list and appends to the pong list, and the grow pass reads the pong list.
+The frontier keeps the queued vertices as two bitmaps, one in each list SRAM.
+The load and the grow passes write the ping bitmap, the check pass reads the
+ping bitmap and writes the pong bitmap, and the grow pass reads the pong
+bitmap. A vertex queued twice sets the same bit, so a bitmap cannot overflow
+and no vertex is handed out twice in a pass.
 
+=============== ======== ============================================================
+bitmap          words    word ``w``
+=============== ======== ============================================================
+ping (list 0)   0 to 76  queued bit of vertex ``64 w + i`` at bit ``i``
+pong (list 1)   0 to 152 queued bit of vertex ``32 w + i`` at bit ``i``, its keep bit
+                         at bit ``32 + i``
+=============== ======== ============================================================
+
+Each word has an occupancy flag, set when the word is written and cleared when
+it is taken for reading. A word whose flag is clear counts as empty, whatever
+the SRAM holds, so the load clears the flags and not the SRAMs, and a pass over
+an empty bitmap ends as soon as the barrier settles. A flag for each group of
+eight words lets the next word be found by two short searches.
+
+A pass reads the occupied words of its bitmap in index order, one word ahead in
+the SRAM output. A word is split into four quarters, quarter ``q`` holding the
+vertices equal to ``q`` modulo 4, and each quarter offers its lowest vertex.
 The frontier holds one entry register for each engine. An engine with a free
 context takes the entry in its register, and in the same cycle the frontier
 refills the registers of up to four such engines, with a priority that rotates
-every cycle. It reads the list a word ahead, so that the four entries can span
-two words, and a sweep offers four consecutive vertices a cycle. The frontier
-takes up to four appends a cycle, with a rotating priority, and packs them into
-the word it is assembling, which it writes once the word is full or the
-appends pause.
+every cycle. The offers are taken in turn over the quarters, starting after the
+last quarter served, so the order of the entries depends on the bitmap alone.
+A full word goes out in index order, four entries a cycle in four banks.
 
-An append to a full ping list is dropped and sets the overflow flag, while the
-vertex keeps its mark. The next check pass then sweeps every vertex
-(0 to 4,895) in place of the list, and the grow pass after it sweeps the keep
-bitmaps, so nothing is lost. A pong list cannot overflow, because it receives
-one entry for each ping entry.
+The grow pass offers only the kept vertices. The queued vertices that are not
+kept are ORed into the ping bitmap by the frontier, as one append for each
+word. Up to two such carry-overs wait, and the frontier takes no new word
+while two wait.
+
+Each append port (the engines and the ingest) has a hold register, and is
+ready while its hold is empty or is taken in the cycle. The appends then meet
+a combining buffer of eight entries, each a word index and 64 bits. An append
+ORs into the entry that holds its word, or takes the next free entry, one a
+cycle, with the lowest port first and the carry-over last. An entry is written
+back when the buffer is full, the oldest first, and every entry is written back
+once the pass has handed out its last entry and no append comes. A write-back
+to an occupied word reads it and writes it back with the entry ORed in, in two
+cycles, and a write-back to an empty word is a single write. The next
+write-back can start in the cycle of a write. An entry being written takes no
+more bits, and an append to its word waits a cycle, so that a word is never in
+two entries.
+
+``drained`` means that every occupied word has been taken and handed out, the
+entry registers are empty and no carry-over waits. ``idle`` means that the
+holds and the buffer are empty and no port presents an append. The roles of
+the bitmaps change only at a barrier or after the load, with the buffer empty.
 
 Peeler
 ~~~~~~
@@ -665,12 +700,12 @@ branches from its estimates and left the gated flops up to 350 ps ahead of the
 others, so the flow places the gates itself (``flow/cts.tcl``).
 
 Each SRAM clock pin takes a register tree net chosen from the slack at its own
-pins. The tree is first timed with every SRAM on the net nearest its clock
-pin. The SRAM then moves to the net whose arrival balances the worst setup
-slack into its inputs against that of its read paths, since a later clock
-gives the input paths what it takes from the read paths. It never clocks
-later than the earliest flop that launches one of its inputs, so that the
-50 ps of hold that the SRAM inputs need is not made worse by the tree. Hold
+pins. The tree is first timed with every SRAM on the net that best meets the
+earliest flop launching one of its inputs. The SRAM stays that late, so that
+the 50 ps of hold that its inputs need is not made worse by the tree, unless
+its read paths then keep less than 60 ps of setup slack. It then takes an
+earlier net by what they lack, as far as its input paths keep the same 60 ps,
+since an earlier clock gives the read paths what it takes from the inputs. Hold
 repair at the fast corner adds the rest. The first plan fixed a lead of about
 40 ps ahead of the launching flops. That lead was only a means, and it was
 withdrawn: what binds is setup and hold at every SRAM pin at both corners, and
@@ -698,7 +733,7 @@ run                   content
 ``test=wrap``         windows across round index 255 to 0
 ``test=pheno``        phenomenological noise at 3% density
 ``test=engines``      one, two and all engines, and each engine alone
-``test=dense``        a window that overflows the frontier list
+``test=dense``        a dense window, with more vertices queued than a list held
 ``test=flush``        finite streams and the last flush slide
 ``test=directed``     directed windows: growth from both sides of an even cluster,
                       carried events, boundary rows, three clusters in one round

@@ -122,9 +122,11 @@ class Pass:
     __slots__ = ("kind", "sweep", "entries", "appends", "kept", "settled", "accesses", "chain",
                  "vertex_reads", "vertex_writes", "edge_reads", "edge_writes")
 
-    def __init__(self, kind, sweep=False):
+    # the frontier is a bitmap and never overflows, so no pass sweeps; the field stays
+    # for the summary of model/phase_estimate.py, as do the overflow counts of a slide
+    def __init__(self, kind):
         self.kind = kind
-        self.sweep = sweep
+        self.sweep = False
         self.entries = 0
         self.appends = 0
         self.kept = 0
@@ -152,11 +154,9 @@ class Forest:
         self.parity = bytearray(defects)
         self.contact = bytearray(VERTICES)
 
-    def find(self, vertex, counts, popped=False):
-        # a check pass starts from the record that its POP returned
+    def find(self, vertex, counts):
         parent = self.parent
-        if not popped:
-            counts.read(vertex)
+        counts.read(vertex)
         hops = 1
         path = []
         while parent[vertex] != vertex:
@@ -191,7 +191,6 @@ class Growth:
         self.limit = False
         self.unions = 0
         self.pushes = 0
-        self.overflows = 0
         self.queued = []
         self.open = []
         self.passes = []
@@ -208,32 +207,25 @@ def grow(defects):
 
     in_cluster = bytearray(defects)
     open_edges = [len(links) for links in ADJACENCY]
-    mark = bytearray(defects)
+    bitmap = bytearray(defects)
 
     # load
     ping = [vertex for vertex in range(VERTICES) if defects[vertex]]
-    sweep = len(ping) > FRONTIER_ENTRIES
-    if sweep:
-        result.overflows += 1
-        del ping[FRONTIER_ENTRIES:]
 
+    # the frontier is a bitmap of queued vertices, handed out in index order
     while True:
-        if sweep:
-            entries = [vertex for vertex in range(VERTICES) if mark[vertex]]
-        else:
-            entries = ping
+        entries = sorted(ping)
         result.queued.append(len(entries))
         result.open.append(sum(1 for vertex in range(VERTICES) if in_cluster[vertex] and open_edges[vertex]))
 
         # check pass
-        check = Pass("check", sweep)
+        check = Pass("check")
         check.entries = len(entries)
         # an entry whose cluster has boundary contact is dropped, since that cluster never grows again
         keep = bytearray(len(entries))
         for index, vertex in enumerate(entries):
-            mark[vertex] = 0
-            check.write(vertex)
-            root, hops = find(vertex, check, popped=True)
+            bitmap[vertex] = 0
+            root, hops = find(vertex, check)
             check.chain = max(check.chain, hops)
             if contact[root]:
                 check.settled += 1
@@ -248,22 +240,14 @@ def grow(defects):
         result.rounds += 1
 
         # grow pass
-        grow_pass = Pass("grow", sweep)
+        grow_pass = Pass("grow")
         grow_pass.entries = check.appends
         ping = []
-        overflow = False
 
-        # a dropped append keeps its mark, and the next check pass sweeps for it
         def push(vertex):
-            nonlocal overflow
-            grow_pass.write(vertex)
-            if mark[vertex]:
-                return
-            mark[vertex] = 1
-            if len(ping) < FRONTIER_ENTRIES:
+            if not bitmap[vertex]:
+                bitmap[vertex] = 1
                 ping.append(vertex)
-            else:
-                overflow = True
 
         for index, vertex in enumerate(entries):
             if keep[index] == 2:
@@ -306,11 +290,8 @@ def grow(defects):
                 push(vertex)
 
         grow_pass.kept = check.kept
-        grow_pass.appends = sum(mark)
+        grow_pass.appends = sum(bitmap)
         result.passes.append(grow_pass)
-        sweep = overflow
-        if overflow:
-            result.overflows += 1
         if result.rounds == GROWTH_LIMIT:
             result.limit = True
             break
@@ -472,8 +453,8 @@ def decode_window(events, commit_rounds, profile=False):
     slide.largest_cluster = max((len(group) for group in growth.members.values()), default=0)
     slide.queued_max = max(growth.queued)
     slide.open_max = max(growth.open)
-    slide.overflows = growth.overflows
-    slide.overflow = growth.overflows > 0
+    slide.overflows = 0
+    slide.overflow = False
     slide.peel_errors = peel_errors
     if profile:
         slide.passes = growth.passes
@@ -571,7 +552,6 @@ STAT_FIELDS = (
     ("pushes", "pushes"),
     ("largest", "largest_cluster"),
     ("queued", "queued_max"),
-    ("overflows", "overflows"),
     ("limit", "growth_limit"),
     ("peel_errors", "peel_errors"),
 )

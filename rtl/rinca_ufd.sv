@@ -128,8 +128,6 @@ module rinca_ufd
   logic [15:0]        slide_cycles;
   logic [5:0]         grow_rounds;
   logic               grow_cap;
-  logic               overflow_event;
-  logic               pass_sweep;
   logic               peel_error;
   logic [3:0]         hop_max [ENGINES];
   logic [7:0]         hop_banks [ENGINES];
@@ -161,8 +159,6 @@ module rinca_ufd
     .slide_cycles   (slide_cycles),
     .grow_rounds    (grow_rounds),
     .grow_cap       (grow_cap),
-    .overflow_event (overflow_event),
-    .pass_sweep     (pass_sweep),
     .peel_error     (peel_error),
     .hop_max        (hop_max),
     .hop_banks      (hop_banks)
@@ -310,8 +306,6 @@ module rinca_ufd
   logic [ENGINES-1:0]              engine_want;
   logic [ENGINES-1:0]              entry_valid;
   logic [ENGINES*VERTEX_BITS-1:0]  entry_vertex;
-  logic [ENGINES-1:0]              entry_keep;
-  logic                            entry_sweep;
   logic [APPENDERS-1:0]            app_valid;
   logic [APPENDERS*VERTEX_BITS-1:0] app_vertex;
   logic [APPENDERS-1:0]            app_keep;
@@ -325,15 +319,11 @@ module rinca_ufd
     .load_start     (load_start),
     .pass_start     (pass_start),
     .pass_grow      (pass_grow),
-    .pass_sweep     (pass_sweep),
     .drained        (frontier_drained),
     .idle           (frontier_idle),
-    .overflow_event (overflow_event),
     .engine_want    (engine_want & engine_mask),
     .entry_valid    (entry_valid),
     .entry_vertex   (entry_vertex),
-    .entry_keep     (entry_keep),
-    .entry_sweep    (entry_sweep),
     .app_valid      (app_valid),
     .app_vertex     (app_vertex),
     .app_keep       (app_keep),
@@ -403,8 +393,6 @@ module rinca_ufd
       .want         (engine_want[e]),
       .entry_valid  (entry_valid[e]),
       .entry_vertex (entry_vertex[e*VERTEX_BITS +: VERTEX_BITS]),
-      .entry_keep   (entry_keep[e]),
-      .entry_sweep  (entry_sweep),
       .req_valid    (req_valid[e]),
       .req_op       (req_op[e*OP_BITS +: OP_BITS]),
       .req_addr     (req_addr[e*ADDR_BITS +: ADDR_BITS]),

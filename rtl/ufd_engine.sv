@@ -13,8 +13,6 @@ module ufd_engine
   output logic                   want,
   input  logic                   entry_valid,
   input  logic [VERTEX_BITS-1:0] entry_vertex,
-  input  logic                   entry_keep,
-  input  logic                   entry_sweep,
   output logic                   req_valid,
   output logic [OP_BITS-1:0]     req_op,
   output logic [ADDR_BITS-1:0]   req_addr,
@@ -47,7 +45,6 @@ module ufd_engine
   logic [CONTEXTS-1:0]                  respond;
   logic [CONTEXTS-1:0][3:0]             context_state;
   logic [CONTEXTS-1:0][1:0]             context_goal;
-  logic [CONTEXTS-1:0]                  context_sweep;
   logic [CONTEXTS-1:0]                  context_boundary;
   logic [CONTEXTS-1:0]                  context_path_empty;
   logic [CONTEXTS-1:0]                  context_path_clear;
@@ -59,7 +56,6 @@ module ufd_engine
   logic [CONTEXTS-1:0]                  graph_request;
   logic [CONTEXTS-1:0][VERTEX_BITS-1:0] graph_vertex;
   logic [CONTEXTS-1:0][2:0]             graph_dir;
-  logic [CONTEXTS-1:0]                  graph_regrow;
   logic [CONTEXTS-1:0]                  graph_issue;
   logic [CONTEXTS-1:0]                  graph_return;
   logic [CONTEXTS-1:0]                  append_request;
@@ -90,18 +86,8 @@ module ufd_engine
   assign want = enable && (free != '0);
   assign load = entry_valid ? (free & (~free + CONTEXTS'(1))) : '0;
 
-  always_comb begin
-    if (!pass_grow) begin
-      load_state = S_POP;
-    end else if (entry_sweep) begin
-      load_state = S_TAKE;
-    end else if (entry_keep) begin
-      load_state = S_GRAPH;
-    end else begin
-      load_state = S_MARK_SELF;
-    end
-  end
-
+  // a check pass entry starts with a find, and a grow pass hands out kept entries only
+  assign load_state = pass_grow ? S_GRAPH : S_READ;
   assign load_goal = pass_grow ? GOAL_FIRST : GOAL_CHECK;
 
   // graph lookup, one register stage before and one after
@@ -109,7 +95,6 @@ module ufd_engine
   logic [CONTEXTS-1:0]     lookup_context;
   logic [VERTEX_BITS-1:0]  lookup_vertex;
   logic [2:0]              lookup_dir;
-  logic                    lookup_regrow;
   logic [CONTEXTS-1:0]     graph_grant;
   logic [CONTEXT_BITS-1:0] graph_index;
   logic                    graph_fire;
@@ -139,7 +124,6 @@ module ufd_engine
   logic                    found_valid;
   logic [CONTEXTS-1:0]     found_context;
   logic [1:0]              found_outcome;
-  logic                    found_regrow;
   logic                    found_boundary;
   logic [VERTEX_BITS-1:0]  found_neighbour;
   logic [EDGE_BITS-1:0]    found_edge;
@@ -175,7 +159,6 @@ module ufd_engine
       lookup_context <= graph_grant;
       lookup_vertex <= graph_vertex[graph_index];
       lookup_dir <= graph_dir[graph_index];
-      lookup_regrow <= graph_regrow[graph_index];
     end
   end
 
@@ -199,7 +182,6 @@ module ufd_engine
   always_ff @(posedge clk) begin
     if (lookup_move) begin
       found_context <= lookup_context;
-      found_regrow <= lookup_regrow;
       found_boundary <= graph_boundary;
       found_neighbour <= graph_neighbour;
       found_edge <= graph_edge;
@@ -217,7 +199,7 @@ module ufd_engine
     case (found_outcome)
       G_FOUND: found_state = S_GROW;
       G_SKIP: found_state = S_GRAPH;
-      default: found_state = found_regrow ? S_MARK_SELF : S_FINISH;
+      default: found_state = S_FINISH;
     endcase
   end
 
@@ -417,7 +399,6 @@ module ufd_engine
   logic                    head_load;
   logic [3:0]              head_state;
   logic [1:0]              head_goal;
-  logic                    head_sweep;
   logic                    head_boundary;
   logic                    head_path_empty;
   logic                    head_path_clear;
@@ -444,7 +425,6 @@ module ufd_engine
     if (head_load) begin
       head_state <= context_state[next_head_index];
       head_goal <= context_goal[next_head_index];
-      head_sweep <= context_sweep[next_head_index];
       head_boundary <= context_boundary[next_head_index];
       head_path_empty <= context_path_empty[next_head_index];
       head_path_clear <= context_path_clear[next_head_index];
@@ -474,7 +454,7 @@ module ufd_engine
   logic                   result_contact;
   logic                   result_increment_clear;
   logic                   result_append;
-  logic                   result_append_neighbour;
+  logic                   result_far;
   logic                   result_kept;
   logic [3:0]             resp_rank;
   logic                   result_same_root;
@@ -550,7 +530,6 @@ module ufd_engine
     .root             (root),
     .state            (head_state),
     .goal             (head_goal),
-    .sweep            (head_sweep),
     .boundary         (head_boundary),
     .path_empty       (head_path_empty),
     .root_contact     (head_contact),
@@ -575,7 +554,7 @@ module ufd_engine
     .contact_next     (result_contact),
     .increment_clear  (result_increment_clear),
     .append           (result_append),
-    .append_neighbour (result_append_neighbour),
+    .far              (result_far),
     .kept             (result_kept)
   );
 
@@ -588,8 +567,6 @@ module ufd_engine
       .load_state              (load_state),
       .load_goal               (load_goal),
       .load_vertex             (entry_vertex),
-      .load_keep               (entry_keep),
-      .load_sweep              (entry_sweep),
       .free                    (free[c]),
       .request                 (request[c]),
       .request_op              (request_op[c]),
@@ -599,7 +576,6 @@ module ufd_engine
       .issue                   (issue[c]),
       .state                   (context_state[c]),
       .goal                    (context_goal[c]),
-      .sweep                   (context_sweep[c]),
       .boundary                (context_boundary[c]),
       .path_empty              (context_path_empty[c]),
       .path_clear              (context_path_clear[c]),
@@ -626,7 +602,7 @@ module ufd_engine
       .result_contact          (result_contact),
       .result_increment_clear  (result_increment_clear),
       .result_append           (result_append),
-      .result_append_neighbour (result_append_neighbour),
+      .result_far              (result_far),
       .result_same_root        (result_same_root),
       .result_other_below      (result_other_below),
       .result_rank_equal       (result_rank_equal),
@@ -634,7 +610,6 @@ module ufd_engine
       .graph_request           (graph_request[c]),
       .graph_vertex            (graph_vertex[c]),
       .graph_dir               (graph_dir[c]),
-      .graph_regrow            (graph_regrow[c]),
       .graph_issue             (graph_issue[c]),
       .graph_return            (graph_return[c]),
       .graph_outcome           (found_outcome),

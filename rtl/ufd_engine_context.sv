@@ -9,8 +9,6 @@ module ufd_engine_context
   input  logic [3:0]             load_state,
   input  logic [1:0]             load_goal,
   input  logic [VERTEX_BITS-1:0] load_vertex,
-  input  logic                   load_keep,
-  input  logic                   load_sweep,
   output logic                   free,
 
   output logic                   request,
@@ -22,7 +20,6 @@ module ufd_engine_context
 
   output logic [3:0]             state,
   output logic [1:0]             goal,
-  output logic                   sweep,
   output logic                   boundary,
   output logic                   path_empty,
   output logic                   path_clear,
@@ -49,7 +46,7 @@ module ufd_engine_context
   input  logic                   result_contact,
   input  logic                   result_increment_clear,
   input  logic                   result_append,
-  input  logic                   result_append_neighbour,
+  input  logic                   result_far,
   input  logic                   result_same_root,
   input  logic                   result_other_below,
   input  logic                   result_rank_equal,
@@ -58,7 +55,6 @@ module ufd_engine_context
   output logic                   graph_request,
   output logic [VERTEX_BITS-1:0] graph_vertex,
   output logic [2:0]             graph_dir,
-  output logic                   graph_regrow,
   input  logic                   graph_issue,
   input  logic                   graph_return,
   input  logic [1:0]             graph_outcome,
@@ -129,8 +125,6 @@ module ufd_engine_context
       state_next = graph_state;
     end else if (deciding) begin
       state_next = same_root ? S_GRAPH : S_LINK;
-    end else if ((state == S_BMSET) && issue) begin
-      state_next = S_FREE;
     end else if ((state == S_FINISH) && !append_pending) begin
       state_next = S_FREE;
     end
@@ -181,11 +175,28 @@ module ufd_engine_context
     end
   end
 
+  // Contact filter: a full edge's far vertex is pushed once its union is decided, and no push
+  // is made once the cluster has boundary contact. A contact bit in any record read in a grow
+  // pass means that the cluster has contact, or will once the pass's merges land, because
+  // contact is only added at a root and every union carries it on.
+  logic far_push;
+  logic far_done;
+  logic cluster_contact;
+  logic cluster_contact_next;
+  logic far_append;
+  logic regrow_push;
+
+  assign cluster_contact_next = cluster_contact || (respond && (state != S_GROW) && resp_data[REC_CONTACT])
+                             || (merge_done && contact);
+  assign far_done = far_push && advance;
+  assign far_append = far_done && !cluster_contact_next;
+  assign regrow_push = graph_return && (graph_outcome == G_END) && regrow && !cluster_contact;
+
   always_comb begin
     append_pending_next = append_pending;
     if (load || append_issue) begin
       append_pending_next = 1'b0;
-    end else if (respond && result_append) begin
+    end else if ((respond && result_append) || far_append || regrow_push) begin
       append_pending_next = 1'b1;
     end
   end
@@ -208,11 +219,8 @@ module ufd_engine_context
   // so that the engine's issue arbiter starts from a flop.
   always_comb begin
     case (state_next)
-      S_POP, S_TAKE, S_READ, S_LINK, S_MERGE: request_next = !waiting_next;
-      // a context holds one append, so a mark waits for the previous one
-      S_MARK_SELF, S_MARK_NEIGHBOUR: request_next = !waiting_next && !append_pending_next;
+      S_READ, S_LINK, S_MERGE: request_next = !waiting_next;
       S_FOUND: request_next = !waiting_next && (path_count_next != '0);
-      S_BMSET: request_next = 1'b1;
       default: request_next = 1'b0;
     endcase
   end
@@ -229,6 +237,8 @@ module ufd_engine_context
       dir <= DIR_NW;
       regrow <= 1'b0;
       cached <= 1'b0;
+      far_push <= 1'b0;
+      cluster_contact <= 1'b0;
     end else begin
       state <= state_next;
       waiting <= waiting_next;
@@ -255,6 +265,16 @@ module ufd_engine_context
       end else if (respond && result_regrow) begin
         regrow <= 1'b1;
       end
+      if (load || far_done) begin
+        far_push <= 1'b0;
+      end else if (respond && result_far) begin
+        far_push <= 1'b1;
+      end
+      if (load) begin
+        cluster_contact <= 1'b0;
+      end else begin
+        cluster_contact <= cluster_contact_next;
+      end
     end
   end
 
@@ -263,16 +283,13 @@ module ufd_engine_context
     address <= address_next;
     if (load) begin
       vertex <= load_vertex;
-      sweep <= load_sweep;
     end
     if (load) begin
       goal <= load_goal;
     end else if (respond && result_goal_write) begin
       goal <= result_goal;
     end
-    if (load) begin
-      keep <= load_keep;
-    end else if (respond && result_keep_write) begin
+    if (respond && result_keep_write) begin
       keep <= result_keep;
     end
     if (graph_return && (graph_outcome == G_FOUND)) begin
@@ -310,8 +327,10 @@ module ufd_engine_context
       same_root <= result_same_root;
       other_below <= result_other_below;
     end
-    if (respond && result_append) begin
-      append_neighbour <= result_append_neighbour;
+    if (far_append) begin
+      append_neighbour <= 1'b1;
+    end else if ((respond && result_append) || regrow_push) begin
+      append_neighbour <= 1'b0;
     end
   end
 
@@ -322,20 +341,15 @@ module ufd_engine_context
 
   always_comb begin
     case (state)
-      S_POP: request_op = OP_POP;
-      S_TAKE: request_op = OP_BMTAKE;
-      S_MARK_SELF: request_op = OP_MARK;
-      S_MARK_NEIGHBOUR: request_op = OP_MARK;
       S_FOUND: request_op = OP_COMPRESS;
       S_LINK: request_op = OP_LINK;
       S_MERGE: request_op = OP_MERGE;
-      S_BMSET: request_op = OP_BMSET;
       default: request_op = OP_READ;
     endcase
   end
 
   // only the last compress is answered, and its response ends the find
-  assign request_discard = (state == S_BMSET) || ((state == S_FOUND) && (path_count != 3'd1));
+  assign request_discard = (state == S_FOUND) && (path_count != 3'd1);
   assign request_addr = (state == S_FOUND) ? ADDR_BITS'(path_top) : address;
 
   always_comb begin
@@ -345,8 +359,6 @@ module ufd_engine_context
       request_data = {1'b0, rank, other};
     end else if (state == S_MERGE) begin
       request_data = DATA_BITS'({increment, contact, parity});
-    end else if (state == S_BMSET) begin
-      request_data = DATA_BITS'(keep);
     end else begin
       request_data = '0;
     end
@@ -357,7 +369,6 @@ module ufd_engine_context
   assign graph_request = (state == S_GRAPH) && !waiting && !append_pending;
   assign graph_vertex = vertex;
   assign graph_dir = dir;
-  assign graph_regrow = regrow;
 
   assign append_request = append_pending;
   assign append_vertex = append_neighbour ? neighbour : vertex;

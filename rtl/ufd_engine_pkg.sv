@@ -6,19 +6,14 @@ package ufd_engine_pkg;
 
   // context states
   localparam logic [3:0] S_FREE = 4'd0;
-  localparam logic [3:0] S_POP = 4'd1;
-  localparam logic [3:0] S_TAKE = 4'd2;
-  localparam logic [3:0] S_MARK_SELF = 4'd3;
-  localparam logic [3:0] S_MARK_NEIGHBOUR = 4'd4;
-  localparam logic [3:0] S_GRAPH = 4'd5;
-  localparam logic [3:0] S_GROW = 4'd6;
-  localparam logic [3:0] S_READ = 4'd7;
-  localparam logic [3:0] S_FOUND = 4'd8;
-  localparam logic [3:0] S_DECIDE = 4'd9;
-  localparam logic [3:0] S_LINK = 4'd10;
-  localparam logic [3:0] S_MERGE = 4'd11;
-  localparam logic [3:0] S_BMSET = 4'd12;
-  localparam logic [3:0] S_FINISH = 4'd13;
+  localparam logic [3:0] S_GRAPH = 4'd1;
+  localparam logic [3:0] S_GROW = 4'd2;
+  localparam logic [3:0] S_READ = 4'd3;
+  localparam logic [3:0] S_FOUND = 4'd4;
+  localparam logic [3:0] S_DECIDE = 4'd5;
+  localparam logic [3:0] S_LINK = 4'd6;
+  localparam logic [3:0] S_MERGE = 4'd7;
+  localparam logic [3:0] S_FINISH = 4'd8;
 
   // what a find is for
   localparam logic [1:0] GOAL_CHECK = 2'd0;

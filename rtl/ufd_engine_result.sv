@@ -6,7 +6,6 @@ module ufd_engine_result
   input  logic                 root,
   input  logic [3:0]           state,
   input  logic [1:0]           goal,
-  input  logic                 sweep,
   input  logic                 boundary,
   input  logic                 path_empty,
   input  logic                 root_contact,
@@ -32,12 +31,11 @@ module ufd_engine_result
   output logic                 contact_next,
   output logic                 increment_clear,
   output logic                 append,
-  output logic                 append_neighbour,
+  output logic                 far,
   output logic                 kept
 );
 
   logic       flag;
-  logic       mark;
   logic       parity;
   logic       contact;
   logic [1:0] edge_state;
@@ -46,7 +44,6 @@ module ufd_engine_result
   logic       dropped;
 
   assign flag = resp_data[RESP_FLAG];
-  assign mark = resp_data[REC_MARK];
   assign parity = resp_data[REC_PARITY];
   assign contact = resp_data[REC_CONTACT];
   assign edge_state = resp_data[1:0];
@@ -54,8 +51,6 @@ module ufd_engine_result
   // responses that carry a record on the path of a find
   always_comb begin
     case (state)
-      S_POP: find = !(sweep && !mark);
-      S_MARK_NEIGHBOUR: find = 1'b1;
       S_READ: find = 1'b1;
       S_MERGE: find = !flag;
       default: find = 1'b0;
@@ -82,36 +77,12 @@ module ufd_engine_result
     contact_next = 1'b0;
     increment_clear = 1'b0;
     append = 1'b0;
-    append_neighbour = 1'b0;
+    far = 1'b0;
     other_write = 1'b0;
     kept = 1'b0;
 
     // operation
     case (state)
-      S_POP: begin
-        if (sweep && !mark) begin
-          next_state = S_FREE;
-        end
-      end
-      S_TAKE: begin
-        keep_write = 1'b1;
-        keep_next = resp_data[0];
-        if (!flag) begin
-          next_state = S_FREE;
-        end else if (resp_data[0]) begin
-          next_state = S_GRAPH;
-        end else begin
-          next_state = S_MARK_SELF;
-        end
-      end
-      S_MARK_SELF: begin
-        append = !mark;
-        next_state = S_FINISH;
-      end
-      S_MARK_NEIGHBOUR: begin
-        append = !mark;
-        append_neighbour = 1'b1;
-      end
       S_GROW: begin
         if (edge_state != 2'd1) begin
           regrow = edge_state == 2'd0;
@@ -128,7 +99,8 @@ module ufd_engine_result
           address_source = A_NEIGHBOUR;
           goal_write = 1'b1;
           goal_next = GOAL_FIRST;
-          next_state = S_MARK_NEIGHBOUR;
+          far = 1'b1;
+          next_state = S_READ;
         end
       end
       S_LINK: begin
@@ -190,8 +162,8 @@ module ufd_engine_result
         next_state = S_FREE;
       end else begin
         address_source = A_VERTEX;
-        append = !sweep;
-        next_state = sweep ? S_BMSET : S_FINISH;
+        append = 1'b1;
+        next_state = S_FINISH;
       end
     end
 
@@ -200,12 +172,8 @@ module ufd_engine_result
       case (goal)
         GOAL_CHECK: begin
           address_source = A_VERTEX;
-          append = !sweep && !dropped;
-          if (dropped) begin
-            next_state = S_FREE;
-          end else begin
-            next_state = sweep ? S_BMSET : S_FINISH;
-          end
+          append = !dropped;
+          next_state = dropped ? S_FREE : S_FINISH;
         end
         GOAL_FIRST: begin
           other_write = 1'b1;

@@ -20,9 +20,8 @@ package ufd_pkg;
   localparam int EDGE_BANKS = 4;
   localparam int TARGETS = VERTEX_BANKS + EDGE_BANKS;
   localparam int RECORD_WORDS = 204;
-  localparam int BITMAP_BASE = 204;
-  localparam int BITMAP_WORDS = 20;
-  localparam int BANK_WORDS = BITMAP_BASE + BITMAP_WORDS;
+  // the clear also runs over words 204 to 223, which hold nothing, so that a slide's fixed time stays
+  localparam int BANK_WORDS = 224;
 
   // vertex record
   localparam int RECORD_BITS = 21;
@@ -42,16 +41,12 @@ package ufd_pkg;
 
   // vertex bank operations
   localparam logic [3:0] OP_READ = 4'd0;
-  localparam logic [3:0] OP_POP = 4'd1;
   localparam logic [3:0] OP_COMPRESS = 4'd2;
   localparam logic [3:0] OP_LINK = 4'd3;
   localparam logic [3:0] OP_MERGE = 4'd4;
-  localparam logic [3:0] OP_MARK = 4'd5;
   localparam logic [3:0] OP_SETDEF = 4'd6;
   localparam logic [3:0] OP_TOGGLE = 4'd7;
   localparam logic [3:0] OP_VISIT = 4'd8;
-  localparam logic [3:0] OP_BMSET = 4'd9;
-  localparam logic [3:0] OP_BMTAKE = 4'd10;
 
   // edge bank operations
   localparam logic [3:0] OP_GROW = 4'd12;

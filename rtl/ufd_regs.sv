@@ -26,8 +26,6 @@ module ufd_regs
   input  logic [15:0]        slide_cycles,
   input  logic [5:0]         grow_rounds,
   input  logic               grow_cap,
-  input  logic               overflow_event,
-  input  logic               pass_sweep,
   input  logic               peel_error,
   input  logic [3:0]         hop_max [ENGINES],
   input  logic [7:0]         hop_banks [ENGINES]
@@ -47,7 +45,7 @@ module ufd_regs
   localparam logic [9:0] ADDR_ROUNDS = 10'd11;
   localparam logic [31:0] ID_VALUE = 32'h5546_4431;
   localparam logic [6:0] GROWTH_LIMIT = 7'd64;
-  localparam int COUNTERS = 4;
+  localparam int COUNTERS = 3;
 
   logic        req_sync;
   logic        armed;
@@ -64,7 +62,6 @@ module ufd_regs
   logic [15:0] last_cycles;
   logic [6:0]  last_rounds;
   logic        capped;
-  logic [31:0] overflows;
   logic [31:0] seq_errors;
   logic [31:0] rounds;
   logic [COUNTERS-1:0] count_event;
@@ -126,7 +123,6 @@ module ufd_regs
         read_data[0] = slide_busy;
         read_data[3:1] = phase;
         read_data[4] = flush_busy;
-        read_data[5] = pass_sweep;
         read_data[14:8] = rounds_held;
       end
       ADDR_ERRORS: begin
@@ -144,8 +140,8 @@ module ufd_regs
       ADDR_GROW_ROUNDS: begin
         read_data[6:0] = last_rounds;
       end
+      // the frontier cannot overflow, so OVERFLOWS keeps its address and reads zero
       ADDR_OVERFLOWS: begin
-        read_data = overflows;
       end
       ADDR_HOP: begin
         read_data[3:0] = hop_longest;
@@ -209,7 +205,7 @@ module ufd_regs
 
   // event counters are split in halves so that no 32-bit carry chain sits in one
   // cycle, and low_full marks a low half of all ones so the high half steps with its wrap
-  assign count_event = {round_accepted, seq_error, overflow_event, slide_done};
+  assign count_event = {round_accepted, seq_error, slide_done};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,9 +226,8 @@ module ufd_regs
   end
 
   assign slides = {count_high[0], count_low[0]};
-  assign overflows = {count_high[1], count_low[1]};
-  assign seq_errors = {count_high[2], count_low[2]};
-  assign rounds = {count_high[3], count_low[3]};
+  assign seq_errors = {count_high[1], count_low[1]};
+  assign rounds = {count_high[2], count_low[2]};
 
   // last slide, where a capped slide reads the limit because grow_rounds wraps to 0
   always_ff @(posedge clk) begin

@@ -39,6 +39,8 @@ module ufd_sequencer
   localparam int GROWTH_LIMIT = 64;
 
   logic       start;
+  logic       load_seen;
+  logic       load_end;
   logic       pass_end;
   logic       check_end;
   logic       grow_end;
@@ -68,6 +70,17 @@ module ufd_sequencer
   end
 
   assign start = (phase == PHASE_IDLE) & cfg_enable & window_ready & out_free;
+
+  // the first check pass waits until the load's appends have reached the ping list
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      load_seen <= 1'b0;
+    end else if (load_done) begin
+      load_seen <= 1'b1;
+    end
+  end
+
+  assign load_end = (phase == PHASE_LOAD) & (load_done | load_seen) & frontier_idle;
   assign pass_end = (settle == 2'd3) & barrier & ~pass_start;
   assign check_end = (phase == PHASE_CHECK) & pass_end;
   assign grow_end = (phase == PHASE_GROW) & pass_end;
@@ -85,7 +98,7 @@ module ufd_sequencer
           end
         end
         PHASE_LOAD: begin
-          if (load_done) begin
+          if (load_end) begin
             phase <= PHASE_CHECK;
           end
         end
@@ -127,7 +140,7 @@ module ufd_sequencer
     end else begin
       load_start <= start;
       acc_clear <= start;
-      pass_start <= ((phase == PHASE_LOAD) & load_done) | (check_end & grow_next) | grow_end;
+      pass_start <= load_end | (check_end & grow_next) | grow_end;
       peel_start <= check_end & ~grow_next;
       commit <= (phase == PHASE_PEEL) & peel_done;
       slide_done <= (phase == PHASE_PEEL) & peel_done;
@@ -138,7 +151,7 @@ module ufd_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_grow <= 1'b0;
-    end else if ((phase == PHASE_LOAD) & load_done) begin
+    end else if (load_end) begin
       pass_grow <= 1'b0;
     end else if (check_end) begin
       pass_grow <= grow_next;

@@ -40,20 +40,11 @@ module ufd_vertex_bank
 
   logic [9:0] station_index;
   logic [9:0] station_division;
-  logic       station_bitmap;
   logic [7:0] station_word;
 
   assign station_index = st_addr[VERTEX_BITS-1:3];
   assign station_division = divide_by_three(station_index);
-  assign station_bitmap = (st_op == OP_BMSET) || (st_op == OP_BMTAKE);
-
-  always_comb begin
-    if (station_bitmap) begin
-      station_word = 8'(BITMAP_BASE) + 8'(station_index[9:5]);
-    end else begin
-      station_word = station_division[9:2];
-    end
-  end
+  assign station_word = station_division[9:2];
 
   // clear sequence
   logic       clearing;
@@ -77,7 +68,6 @@ module ufd_vertex_bank
   logic [OP_BITS-1:0]   read_op;
   logic [7:0]           read_word;
   logic [1:0]           read_lane;
-  logic [4:0]           read_pair;
   logic [VERTEX_BITS-1:0] read_vertex;
   logic [DATA_BITS-1:0] read_data;
   logic [ID_BITS-1:0]   read_id;
@@ -179,7 +169,6 @@ module ufd_vertex_bank
       read_op <= st_op;
       read_word <= station_word;
       read_lane <= station_division[1:0];
-      read_pair <= station_index[4:0];
       read_vertex <= {st_addr[VERTEX_BITS-1:3], BANK_BITS};
       read_data <= st_data;
       read_id <= st_id;
@@ -189,7 +178,6 @@ module ufd_vertex_bank
   // lane select
   logic [WORD_BITS-1:0]   word;
   logic [RECORD_BITS-1:0] record;
-  logic [1:0]             pair;
 
   assign word = forward ? buffer_data : sram_rdata;
 
@@ -201,8 +189,6 @@ module ufd_vertex_bank
     endcase
   end
 
-  assign pair = word[2*read_pair +: 2];
-
   // modify
   logic [VERTEX_BITS-1:0] parent;
   logic [3:0]             rank;
@@ -210,7 +196,6 @@ module ufd_vertex_bank
   logic                   rank_match;
   logic [3:0]             rank_merged;
   logic [RECORD_BITS-1:0] record_next;
-  logic [1:0]             pair_next;
   logic                   flag;
   logic [WORD_BITS-1:0]   word_next;
 
@@ -222,12 +207,8 @@ module ufd_vertex_bank
 
   always_comb begin
     record_next = record;
-    pair_next = pair;
     flag = 1'b0;
     case (read_op)
-      OP_POP: begin
-        record_next[REC_MARK] = 1'b0;
-      end
       OP_COMPRESS: begin
         if (!root) begin
           record_next[REC_PARENT_LSB +: VERTEX_BITS] = read_data[VERTEX_BITS-1:0];
@@ -247,13 +228,9 @@ module ufd_vertex_bank
           record_next[REC_RANK_LSB +: 4] = rank_merged;
         end
       end
-      OP_MARK: begin
-        record_next[REC_MARK] = 1'b1;
-      end
       OP_SETDEF: begin
         record_next[REC_DEFECT] = 1'b1;
         record_next[REC_PARITY] = 1'b1;
-        record_next[REC_MARK] = 1'b1;
       end
       OP_TOGGLE: begin
         record_next[REC_DEFECT] = !record[REC_DEFECT];
@@ -265,13 +242,6 @@ module ufd_vertex_bank
           record_next[REC_RANK_LSB +: 4] = {1'b0, read_data[2:0]};
         end
       end
-      OP_BMSET: begin
-        pair_next = {read_data[0], 1'b1};
-      end
-      OP_BMTAKE: begin
-        flag = pair[0];
-        pair_next = 2'b00;
-      end
       default: begin
       end
     endcase
@@ -279,19 +249,11 @@ module ufd_vertex_bank
 
   always_comb begin
     word_next = word;
-    if (read_op == OP_BMSET || read_op == OP_BMTAKE) begin
-      for (int pair = 0; pair < 32; pair++) begin
-        if (read_pair == 5'(pair)) begin
-          word_next[2*pair +: 2] = pair_next;
-        end
-      end
-    end else begin
-      case (read_lane)
-        2'd1:    word_next[RECORD_BITS +: RECORD_BITS] = record_next;
-        2'd2:    word_next[2*RECORD_BITS +: RECORD_BITS] = record_next;
-        default: word_next[0 +: RECORD_BITS] = record_next;
-      endcase
-    end
+    case (read_lane)
+      2'd1:    word_next[RECORD_BITS +: RECORD_BITS] = record_next;
+      2'd2:    word_next[2*RECORD_BITS +: RECORD_BITS] = record_next;
+      default: word_next[0 +: RECORD_BITS] = record_next;
+    endcase
   end
 
   // read register and write buffer
@@ -309,11 +271,7 @@ module ufd_vertex_bank
     if (read_valid) begin
       rd_id <= read_id;
       rd_data[RESP_FLAG] <= flag;
-      if (read_op == OP_BMSET || read_op == OP_BMTAKE) begin
-        rd_data[RECORD_BITS-1:0] <= {19'd0, pair[0], pair[1]};
-      end else begin
-        rd_data[RECORD_BITS-1:0] <= record;
-      end
+      rd_data[RECORD_BITS-1:0] <= record;
       buffer_word <= read_word;
       buffer_data <= word_next;
     end

@@ -70,11 +70,6 @@ reason = "the phase register is reset to idle and every arm of the case moves it
 
 [[coverage.exclude]]
 module = "ufd_engine"
-text = ["end else if (append_free) begin"]
-reason = "at ENGINES = 4 at most four engines append at once, the ingest appends only in the load phase while the engines are idle, and load_start and pass_start come only once every engine is idle with no append pending, so the frontier never refuses an engine's append"
-
-[[coverage.exclude]]
-module = "ufd_engine"
 text = ["assign sample_hop = (sample_cycles > STAMP_BITS'(15))"]
 reason = "the hop monitor samples only requests granted in the cycle they were issued, and from the address register to the result register such a request passes a fixed pipeline of five cycles, so sample_cycles never exceeds 15"
 
