@@ -47,6 +47,76 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_clocks] sram clock pins taken off the tree"
 
+# wide gated branches
+# a gate whose flops spread across the die got one subtree from one tap, which put the correction
+# registers at 345 to 417 ps against a port register mean of 322 ps (run R5); such a gate is cloned
+# so that each clone takes a stretch of its flops along the longer side and a tap of its own
+set dbu [$block getDbUnitsPerMicron]
+set cloned 0
+foreach gate [lmap inst [$block getInsts] { expr {[is_gate $inst] ? $inst : [continue]} }] {
+  set output [output_net $gate]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set span [expr {max($width, $height)}]
+  set parts [expr {int(ceil($span / $gate_clone_span))}]
+  if {$parts < 2} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} {
+      break
+    }
+    set name "[$gate getName]_clone$part"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [pins_of $gate 0] {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [lindex [pins_of $clone 1] 0] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+  # the original keeps the first stretch and moves to its middle
+  set group [lrange $loads 0 [expr {$size - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  puts [format "%s: %d flops over %.1f x %.1f um in %d parts" [$gate getName] [llength $loads] $width $height $parts]
+}
+puts "$cloned gate clones added"
+global_connect
+detailed_placement
+
 # register tree
 # the platform's clock wire estimate is 51 ohm/um, m5 has 19
 set_wire_rc -clock -layer $clock_wire_layer
@@ -256,10 +326,11 @@ while {[llength $pending]} {
 puts "$removed buffers of the gate tree removed"
 place_gates $register_root
 
-# earlier tap for each sram
-# each sram takes the register tree net whose arrival lies sram_clock_lead ahead of the earliest
-# flop that launches one of its inputs, with the gates' cost of distance; a tap one buffer ahead of
-# the nearest leaf left some srams behind flops on earlier leaves (run R3)
+# sram clock taps
+# each sram is first timed on the register tree net that best meets the earliest flop launching one of
+# its inputs. it stays that late, so that the 50 ps of hold that its inputs need is not made worse,
+# unless its read paths then keep less than sram_setup_margin; it then moves earlier by what they
+# lack, as far as its input paths keep the same margin
 proc launching_flops {inst} {
   set pending [lmap iterm [pins_of $inst 0] {
     expr {[[$iterm getMTerm] getName] eq $::sram_clock_pin ? [continue] : $iterm}
@@ -291,10 +362,52 @@ proc launching_flops {inst} {
   return $found
 }
 
+# the worst setup slack in ps over the sram's pins of one direction
+proc worst_slack {name direction} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == $direction"] {
+    if {[get_property $pin lib_pin_name] eq $::sram_clock_pin} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed $direction pin on $name"
+  }
+  return $worst
+}
+
+proc choose_tap {taps x y wanted hung} {
+  global gate_tap_ps_per_um gate_tap_limit
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net time tx ty
+    if {[dict exists $hung $net] && [dict get $hung $net] >= $gate_tap_limit} {
+      continue
+    }
+    set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
+    set cost [expr {($wanted eq "" ? 0.0 : abs($time - $wanted)) + $gate_tap_ps_per_um * $distance}]
+    if {$cost < $best_cost} {
+      set best [list $net $time $distance]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 estimate_parasitics -placement
 set clock_pins [arrivals */CLK]
 set taps [tree_taps $register_root $clock_pins [arrivals {clkbuf_*/A delaybuf_*/A}]]
-set dbu [$block getDbUnitsPerMicron]
 # the gates already hung on each net count against its limit
 set hung {}
 foreach tap $taps {
@@ -305,6 +418,9 @@ foreach tap $taps {
     }
   }
 }
+
+# first taps, to time the srams' paths
+set earliest_launch {}
 foreach name $sram_clocks {
   set inst [$block findInst $name]
   set launch {}
@@ -316,34 +432,48 @@ foreach name $sram_clocks {
   if {![llength $launch]} {
     error "no clocked flop launches the inputs of $name"
   }
-  set wanted [expr {[tcl::mathfunc::min {*}$launch] - $sram_clock_lead}]
+  dict set earliest_launch $name [tcl::mathfunc::min {*}$launch]
   set pin [$inst findITerm $sram_clock_pin]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net time tx ty
-    if {[dict exists $hung $net] && [dict get $hung $net] >= $gate_tap_limit} {
-      continue
-    }
-    set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
-    set cost [expr {abs($time - $wanted) + $gate_tap_ps_per_um * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_time $time
-      set best_distance $distance
+  lassign [choose_tap $taps {*}[pin_centre $pin] [dict get $earliest_launch $name] {}] net
+  $pin connect $net
+}
+estimate_parasitics -placement
+
+set moves {}
+foreach name $sram_clocks {
+  set inst [$block findInst $name]
+  set arrival ""
+  foreach sram_pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $sram_pin lib_pin_name] eq $sram_clock_pin} {
+      set arrival [get_property $sram_pin arrival_max_rise]
     }
   }
+  set input_slack [worst_slack $name input]
+  set output_slack [worst_slack $name output]
+  set earliest [dict get $earliest_launch $name]
+  set wanted [expr {min($arrival, $earliest)}]
+  set read_slack [expr {$output_slack + $arrival - $wanted}]
+  set write_slack [expr {$input_slack - $arrival + $wanted}]
+  if {$read_slack < $sram_setup_margin} {
+    set wanted [expr {$wanted - max(0.0, min($sram_setup_margin - $read_slack, $write_slack - $sram_setup_margin))}]
+  }
+  dict set moves $name [list $wanted $arrival $input_slack $output_slack $earliest]
+}
+foreach name $sram_clocks {
+  [[$block findInst $name] findITerm $sram_clock_pin] disconnect
+}
+dict for {name figures} $moves {
+  lassign $figures wanted arrival input_slack output_slack earliest
+  set pin [[$block findInst $name] findITerm $sram_clock_pin]
+  set best [choose_tap $taps {*}[pin_centre $pin] $wanted $hung]
   if {$best eq ""} {
     error "no register tree net for $name"
   }
-  $pin connect $best
-  dict incr hung $best
-  puts [format "%s clocked from %s, about %.1f ps against %.1f ps wanted (%.1f um away)" $name \
-    [$best getName] $best_time $wanted $best_distance]
+  lassign $best net time distance
+  $pin connect $net
+  dict incr hung $net
+  puts [format "%s: slack %.1f ps in, %.1f ps out at %.1f ps; clocked from %s at about %.1f ps against %.1f wanted, %.1f ps ahead of its earliest launching flop (%.1f um away)" \
+    $name $input_slack $output_slack $arrival [$net getName] $time $wanted [expr {$earliest - $time}] $distance]
 }
 
 # legal placement of the tree

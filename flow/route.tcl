@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] late_settings.tcl]
+source [file join [file dirname [info script]] far_loads.tcl]
 
 read_layout cts.odb {ss ff}
 set ::clock_tree_built 1
@@ -24,9 +25,11 @@ estimate_parasitics -global_routing
 report_timing_summary $build/route_global_timing.rpt
 
 # repair against the global routes
-# every move is legalized and its nets routed again before the next repair reads them
-repair_design
+# every move is legalized and its nets routed again before the next repair reads them; long wires
+# get their far-load buffers here, since the router's estimates read slews low against extraction
 global_route -start_incremental
+repair_design
+buffer_far_loads $route_far_slew_margin route
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $build/route_congestion_repair.rpt]
 estimate_parasitics -global_routing

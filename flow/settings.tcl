@@ -63,7 +63,9 @@ set band_height 28.0
 
 # pins
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+# the clock tree is built and its gates placed against m5 wire; on m4 as well, one level-5 net of
+# run R7 read 179 ps to its next buffer at global route
+set clock_layers {M5 M7}
 # 265 feedthrough pins at two tracks need 34 um of m6 alone, so they alternate with m4 inside the band
 set pin_layers_horizontal {M4 M6}
 # a pair of feedthrough pins, one on m6 and one on m4, every 0.192 um (three m6 and four m4 tracks)
