@@ -114,7 +114,7 @@ address name          type description
 0x00C   ERRORS        W1C  sticky error flags (below)
 0x010   IRQ_ENABLE    RW   bits 2:0 enable the ERRORS flags onto ``apb_irq``
 0x014   SLIDES        RO   slides committed since reset (wraps at 2^32)
-0x018   SLIDE_CYCLES  RO   bits 15:0 ``clk`` cycles of the last slide, load to peel
+0x018   SLIDE_CYCLES  RO   bits 15:0 ``clk`` cycles of the last slide, load to peel; bits 31:16 those of its peel
 0x01C   GROW_ROUNDS   RO   bits 6:0 growth rounds of the last slide
 0x020   OVERFLOWS     RO   reads zero (below)
 0x024   HOP           RO   bits 3:0 longest uncontended hop in cycles, bits 15:8 vertex banks reached
@@ -169,7 +169,10 @@ because the frontier keeps its queued vertices as bitmaps, which cannot
 overflow.
 
 SLIDE_CYCLES counts from the first cycle of the load to the last cycle of the
-peel. The commit cycle that follows is not counted.
+peel. The commit cycle that follows is not counted. Its upper half counts the
+cycles of the peel phase alone, from the first cycle after the last check
+pass to the same last cycle, so that the peel's time can be read apart from
+the growth. Both halves stop at 65,535.
 
 HOP is measured by the engines: for every request granted in the cycle it was
 issued, the number of cycles from the engine's address register to its result

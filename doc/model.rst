@@ -153,6 +153,9 @@ seqerr         two round index jumps, a flush, and a stream that restarts the   
                sequence check
 deep_finds     20 rounds at a 20% event rate, then a flush, whose finds step past 20     1
                the four path registers of an engine context
+link_race      rows 5 and 6 fully set in rounds 10 to 13, so that two and four    34     2
+               engines race their unions on one root
+pair           one data error between checks 67 and 76 in round 33, then a flush  34     2
 ============== ================================================================== ====== ======
 
 The phenomenological noise flips each data qubit and corrupts each

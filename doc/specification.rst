@@ -546,6 +546,43 @@ Flips of space edges at an age below C go to the flip accumulator, and flips of
 time edges across the commit line go to the ingest's carry register, each over
 one port a lane.
 
+The peel of a slide whose only defects are one pair of neighbours in the newest
+round of the window takes a fixed time. In the ``pair`` vectors the two
+defects are checks 67 and 76 in round 33, away from the boundary, so that
+growth leaves a two-vertex cluster joined by the SE edge of check 67. Check 67
+is the first candidate and the lane's root, and its parent in the vertex
+records is check 76, so the dispatcher's find takes one hop. With ``W`` = 34
+window rounds and ``H`` = 5 cycles for an uncontended vertex or edge hop, the
+peel phase takes:
+
+================ =============================================================== ==========
+step             cycles                                                          count
+================ =============================================================== ==========
+candidates       the peel start, one of read latency, one a round, three through W + 5
+                 the event register and the vertex queue to the pair's first
+                 candidate
+find             the take, a READ of the candidate and one of its parent, each a 2H + 4
+                 hop and a check, and the start state
+root VISIT       the start pulse and the VISIT's hop                             H + 1
+root scan        the response, four directions to SE, decode, probe, staging,    H + 9
+                 the EREAD hop and its response
+second VISIT     the VISIT's hop                                                 H
+second scan      the response, four directions to PAST (the tree edge passed     H + 10
+                 over), decode, probe, staging, the EREAD hop, its response and
+                 the search end
+reverse          the store read, the cached word, scan, decode, probe and        H + 9
+                 staging of the second record, its READ hop and response, the
+                 TOGGLE of the root and the phase end
+TOGGLE           the TOGGLE's hop, after which the lane is idle                  H
+end              the dispatcher sees the lanes idle and raises ``peel_done``     2
+================ =============================================================== ==========
+
+The upper half of ``SLIDE_CYCLES`` therefore reads ``W + 8H + 40`` = 114 for
+the first slide of such a window. The testbench checks the first slide of the
+``pair`` vectors, engine 0 alone after a core reset, against this count with a
+margin of 1% above it (115 cycles) and none below. It also checks that the peel
+of the ``carry`` flush slide reads the ``W + 5`` cycles of the Flush section.
+
 Ingest
 ~~~~~~
 

@@ -236,6 +236,20 @@ def case_carry():
     return stream
 
 
+def case_pair():
+    first = model.check_at(8, 8)
+    second = model.check_at(9, 9)
+    stream = Stream(
+        [f"one data error between checks {describe(first)} and {describe(second)} in round",
+         f"{model.WINDOW - 1}, the newest round of the first window, so that the first slide's peel",
+         "ends with the two-vertex tree of that pair. Then a flush."])
+    stream.quiet(model.WINDOW - 1)
+    stream.send_errors(chain([first, second]))
+    stream.exact = True
+    stream.flush()
+    return stream
+
+
 def case_boundary_rows():
     north = [model.check_at(1, 5), model.check_at(2, 6), model.check_at(1, 7)]
     south = [model.check_at(16, 0), model.check_at(15, 1), model.check_at(16, 2)]
@@ -318,6 +332,7 @@ CASES = {
     "flush_edge": case_flush_edge,
     "grow_sides": case_grow_sides,
     "carry": case_carry,
+    "pair": case_pair,
     "boundary_rows": case_boundary_rows,
     "three_clusters": case_three_clusters,
     "link_race": case_link_race,

@@ -126,6 +126,7 @@ module rinca_ufd
   logic [2:0]         phase;
   logic               slide_done;
   logic [15:0]        slide_cycles;
+  logic [15:0]        peel_cycles;
   logic [5:0]         grow_rounds;
   logic               grow_cap;
   logic               peel_error;
@@ -157,6 +158,7 @@ module rinca_ufd
     .phase          (phase),
     .slide_done     (slide_done),
     .slide_cycles   (slide_cycles),
+    .peel_cycles    (peel_cycles),
     .grow_rounds    (grow_rounds),
     .grow_cap       (grow_cap),
     .peel_error     (peel_error),
@@ -207,6 +209,7 @@ module rinca_ufd
     .phase            (phase),
     .slide_done       (slide_done),
     .slide_cycles     (slide_cycles),
+    .peel_cycles      (peel_cycles),
     .grow_rounds      (grow_rounds),
     .grow_cap         (grow_cap)
   );

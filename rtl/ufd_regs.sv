@@ -24,6 +24,7 @@ module ufd_regs
   input  logic [2:0]         phase,
   input  logic               slide_done,
   input  logic [15:0]        slide_cycles,
+  input  logic [15:0]        peel_cycles,
   input  logic [5:0]         grow_rounds,
   input  logic               grow_cap,
   input  logic               peel_error,
@@ -60,6 +61,7 @@ module ufd_regs
   logic [2:0]  irq_enable;
   logic [31:0] slides;
   logic [15:0] last_cycles;
+  logic [15:0] last_peel;
   logic [6:0]  last_rounds;
   logic        capped;
   logic [31:0] seq_errors;
@@ -136,6 +138,7 @@ module ufd_regs
       end
       ADDR_SLIDE_CYCLES: begin
         read_data[15:0] = last_cycles;
+        read_data[31:16] = last_peel;
       end
       ADDR_GROW_ROUNDS: begin
         read_data[6:0] = last_rounds;
@@ -243,9 +246,11 @@ module ufd_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       last_cycles <= 16'd0;
+      last_peel <= 16'd0;
       last_rounds <= 7'd0;
     end else if (slide_done) begin
       last_cycles <= slide_cycles;
+      last_peel <= peel_cycles;
       last_rounds <= (capped | grow_cap) ? GROWTH_LIMIT : {1'b0, grow_rounds};
     end
   end

@@ -26,6 +26,7 @@ module ufd_sequencer
   output logic [2:0]         phase,
   output logic               slide_done,
   output logic [15:0]        slide_cycles,
+  output logic [15:0]        peel_cycles,
   output logic [5:0]         grow_rounds,
   output logic               grow_cap
 );
@@ -50,6 +51,7 @@ module ufd_sequencer
   logic [1:0] settle;
   logic [6:0] round_count;
   logic [15:0] cycle_count;
+  logic [15:0] peel_count;
 
   // growth barrier
   always_ff @(posedge clk) begin
@@ -197,6 +199,23 @@ module ufd_sequencer
       slide_cycles <= 16'd0;
     end else if ((phase == PHASE_PEEL) & peel_done) begin
       slide_cycles <= (cycle_count == 16'hffff) ? cycle_count : cycle_count + 16'd1;
+    end
+  end
+
+  // peel length, first peel cycle to the cycle of peel_done
+  always_ff @(posedge clk) begin
+    if (rst || (phase != PHASE_PEEL)) begin
+      peel_count <= 16'd1;
+    end else if (peel_count != 16'hffff) begin
+      peel_count <= peel_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peel_cycles <= 16'd0;
+    end else if ((phase == PHASE_PEEL) & peel_done) begin
+      peel_cycles <= peel_count;
     end
   end
 

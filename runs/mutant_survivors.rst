@@ -1,135 +1,142 @@
 The survivors of the mutant check
 =================================
 
-The mutant check passed with seven survivors in the draw made on commit
-569196f with the first version of the peel lane's probe register in the
-working tree. Each survivor was studied on a copy of the RTL with that one
-change, built outside the repository with the bench's Verilator options, and
-again on the sign-off's own mutated netlist with ``+signoff_mutant=N``. Three
-change the decoder's timing and are now caught. Four change no output.
+The mutant check of commit b1cd528, with the peel count of SLIDE_CYCLES
+(bits 31:16) in the working tree, passed with five survivors: 26 of 30
+mutants caught in the full draw and 19 of 20 in the control draw. Each
+survivor was studied on a copy of the RTL with that one change, built outside
+the repository with the bench's Verilator options, or on the sign-off's own
+mutated netlist with ``+signoff_mutant=N``. Two change the decoder's timing
+and are now caught. Three change no output.
 
 Survivors
 ---------
 
-========= ========================================= ========================================== ===================
-mutant    change                                    effect                                     verdict
-========= ========================================= ========================================== ===================
-2 (all)   engine 0, context 6: ``regrow`` set on    every grow entry of that context pushes    caught by
-          load in place of cleared                  its vertex again, so the lists hold more   ``test=engines``
-                                                    entries and the passes take longer
-8 (all)   vertex bank 6: ``station_addr[12]``       none (below)                               equivalent
+========= ========================================== ========================================= ====================
+mutant    change                                     effect                                    verdict
+========= ========================================== ========================================= ====================
+5 (all)   frontier: ``first >= start`` stuck at 0    none (below)                              equivalent
+          in ``engine_rank``
+9 (all)   vertex bank 6: ``station_addr[12]``        none (below)                              equivalent
           inverted in a step of the division by
           three
-9 (all)   peeler: range check of the                none (below)                               equivalent
+10 (all)  peeler: bit 0 of the constant in the       none (below)                              equivalent
           ``next_store`` write for lane 1
-30 (all)  frontier: ``first >= start`` stuck at 0   none (below)                               equivalent
-          in engine 0's rank against itself
-95        engine 3: ``req_stamp`` loads on the      a request issued straight into the         caught by
-(control) inverted condition                        address register keeps an older stamp, so  ``test=engines`` and
-                                                    HOP reads 15                               ``test=workload``
-104       engine 2: ``spare_stamp`` never loads     none (below)                               equivalent
-(control)
-106       peel lane 0: no direct record path        a record appended while the scan waits     caught by
-(control)                                           for it goes through the forest store,      ``test=directed``
-                                                    about three cycles later
-========= ========================================= ========================================== ===================
+29 (all)  engine 0, context 6: ``regrow`` set on     every grow entry of that context that     caught by
+          load in place of cleared                   ends without boundary contact pushes its  ``test=engines``
+                                                     vertex again, so the passes take longer
+107       peel lane 0: no direct record path         a record appended while the scan waits    caught by
+(control)                                            for it goes through the forest store, so  ``test=directed``
+                                                     the search takes longer
+========= ========================================== ========================================= ====================
 
-The four equivalent mutants, and why no input can show them:
+The three equivalent mutants, and why no input can show them:
 
-* Mutant 8 feeds the step of the division that handles bank index bits 9:8.
+* Mutant 5 is the compare in the first key of ``ahead(0, 0)``, engine 0
+  against itself (the mutated netlist feeds it into
+  ``engine_want[0] && ahead(...)`` with both keys built from ``0 >= start``).
+  When ``engine_start`` is 0 the mutant moves the first key from 0 to 4, and
+  ``4 < 0`` is false as ``0 < 0`` is. For any other ``engine_start`` the
+  compare is already 0. No engine rank changes, so every engine receives the
+  same entries as without the mutant. On the mutated netlist of an earlier
+  draw of the same design (before the peel count was added), where this
+  mutant had the same number, ``test=engines`` gave the same four figures to
+  the cycle with ``+signoff_mutant=5`` as without it.
+* Mutant 9 feeds the step of the division that handles bank index bits 9:8.
   Its subtraction is selected only when ``station_addr[12:11]`` is 11, a
   vertex of 6,144 or above, and vertices end at 4,895.
-* Mutant 9 is the range check of the write at lane 1's turn of the loop, and
+* Mutant 10 is the range check of the write at lane 1's turn of the loop, and
   it fails only for index 3. At that turn the index is 1 or 2, since only lane
   0 has been counted.
-* Mutant 30 sits in ``ahead(0, 0)``, engine 0 against itself. Both keys are
-  the same expression of ``start``, so the compare is false with or without
-  the mutant.
-* Mutant 104 changes the stamp of requests that move from the spare register
-  to the address register. Such a request never has ``req_fresh`` set, so the
-  hop monitor never samples its stamp, and ``spare_stamp`` reaches no output.
-
-Every run of the bench passed on the copies with mutants 8, 9, 30 and 104,
-with every checked item and every figure equal to the unmutated copy's. The
-sign-off's proofs of these four ran out of their 20 s of CPU time, so the
-check counts them as survivors.
 
 New checks
 ----------
 
-Each check is in an existing run. Each failed on the mutated copy and on the
-mutated netlist, and passed on the unmutated design.
+Each check is in an existing run. Each failed on the mutated copy of the RTL
+and passed on the unmutated design.
 
 ===================== ======================================================== ============= =============
 run                   check                                                    unmutated     mutant
 ===================== ======================================================== ============= =============
-``test=workload``     HOP reads a 5-cycle hop, the fixed latency of an         5             15 (95)
-                      uncontended hop, where it accepted any nonzero value
-``test=engines``      each engine alone decodes the first pheno window in      5,560 each    5,564 for
-                      exactly engine 0's SLIDE_CYCLES                                        engine 0 (2)
-``test=engines``      HOP reads 5 after each engine alone                      5             15 for
-                                                                                             engine 3 (95)
-``test=directed``     the second slide of the carry vectors, engine 0 alone    1,003         1,022 (106)
-                      after a core reset, within 1,019 cycles
+``test=directed``     the peel of the first ``pair`` slide, engine 0 alone     114           119 (107)
+                      after a core reset, is ``W + 8H + 40`` = 114 cycles,
+                      1% above allowed (*RINCA-UFD slice specification*,
+                      section Peeler)
+``test=directed``     the peel of the ``carry`` flush slide is ``W + 5`` = 39  39            39
+                      cycles (section Flush)
+``test=engines``      each engine alone decodes the first ``workload`` window  44,074 each   44,666 for
+                      in exactly engine 0's SLIDE_CYCLES, both halves                        engine 0 (29)
 ===================== ======================================================== ============= =============
 
-The figures in this table are from the draw's working tree. The engines are
-copies of one module, and an engine alone meets no other requester at the
-banks or at the frontier, so their equal times follow from the design. With
-one engine the slide time does not depend on the cycle count since reset.
-The carry figure was the same for bench seeds 1, 2, 3, 7 and 13.
+The engines are copies of one module, and an engine alone meets no other
+requester at the banks or at the frontier, so their equal times follow from
+the design. The ``pheno`` window, which the same loop already played, did not
+show mutant 29 (5,378 cycles for every engine with and without it).
 
-Mutant 106 only slows the peel, by 19 cycles in that slide, which was the
-largest relative change (1.9%) in the slides measured with engine 0 alone,
-which covered every vector set except ``flush_edge``. The bound is the figure of commit c99debf (the peel lane's decode and
-probe registers), 1,009 cycles, plus 1%. Mutant 106 on that commit takes
-1,028 cycles. Committed RTL that slows this slide by more than ten cycles
-fails the bound, which must then be set again from a new run.
+Mutant 107 also lengthens the peel of the second ``carry`` slide from 196 to
+215 cycles, which the bench prints (``carry_peel_cycles``) but does not bound,
+since that count has no derivation.
+
+Mutant 29 changes one context of one engine. On the copy of the RTL with
+that context alone changed, ``test=workload`` printed ``slide_cycles`` 20,836
+against 20,796, 0.2% slower. The phase estimate (``python3
+model/phase_estimate.py --case tests/cases/workload.syn``, about 2 s) predicts
+23,547 cycles for the same slides, 13% above the unmutated RTL, so a bound of
+its prediction plus its stated error cannot catch a slowdown of less than 13%.
+The estimate was fitted to the RTL of commit 3ca8e57 (23,755 cycles), and the
+RTL is now faster than that. The lone-engine check was chosen instead. It does
+not see the same change made in every context, since the engines then stay
+equal.
 
 Results
 -------
 
-The mutant check, before and after:
+The mutant check, ``signoff run signoff/rinca_ufd.toml --only mutants -j 4``,
+before and after the new checks, on the same draw:
 
-====================================== ================= ================ ================
-run                                    RTL               all              control
-====================================== ================= ================ ================
-draw with seven survivors, in          569196f and the   26 of 30, 86.7%  17 of 20, 85.0%
-``build/signoff/mut_trial``            first probe
-                                       register
-``--only mutants``, in                 c99debf           28 of 30, 93.3%  19 of 20, 95.0%
-``build/signoff/helper_mutants_run``
-====================================== ================= ================ ================
+============================== ================ ================ =================
+bench                          all              control          survivors
+============================== ================ ================ =================
+before the new checks          26 of 30, 86.7%  19 of 20, 95.0%  5, 9, 10, 29, 107
+with the new checks            27 of 30, 90.0%  20 of 20, 100%   5, 9, 10
+============================== ================ ================ =================
 
-Commit c99debf moved the draw. Mutants 8 and 9 came back as 7 and 8, the
-frontier mutant was not drawn, and one mutant in each draw was proved
-equivalent (``ufd_frontier`` ``write_word[0]``). The survivors of the second
-run are mutants 7, 8 and 104, all three equivalent as above.
+In the second run the mutated netlist again feeds mutant 5's compare into the
+first key of ``ahead(0, 0)``, so the argument above holds for it.
 
-``signoff run ... --only lock,design,bench`` (in
-``build/signoff/helper_bench``) passed on the RTL of c99debf with the new
-bench in 49 s, with these figures:
+``signoff run signoff/rinca_ufd.toml --only bench -j 4`` passed with 16 of 16
+items, the runs taking 67 s in all, with these figures:
 
-=========================== ========
-figure                      cycles
-=========================== ========
-``slide_cycles``            23,755
-``pheno_slide_cycles``      5,342
-``slide_cycles_engines1``   10,078
-``slide_cycles_engines2``   7,483
-``slide_cycles_engines4``   6,214
-``alone_slide_cycles``      5,583
-``carry_slide_cycles``      1,009
-``hop_cycles``              5
-=========================== ========
+=================================== ========
+figure                              cycles
+=================================== ========
+``slide_cycles``                    20,796
+``peel_cycles`` (counted)           7,443
+``pheno_slide_cycles``              5,485
+``slide_cycles_engines1``           9,069
+``slide_cycles_engines2``           6,987
+``slide_cycles_engines4``           6,400
+``alone_slide_cycles``              5,378
+``alone_workload_slide_cycles``     44,074
+``carry_slide_cycles``              986
+``carry_peel_cycles``               196
+``quiet_slide_cycles``              308
+``pair_peel_cycles``                114
+=================================== ========
 
-``signoff run ... --only coverage`` (in ``build/signoff/helper_coverage``)
-passed on the same sources with 99.805% of lines (2,044 of 2,048) and 99.484%
-of branches (964 of 969).
+``peel_cycles`` is now the mean of the counted peels of the steady workload
+slides plus the commit cycle, and the load, check and grow figures share the
+rest of the busy time by the STATUS samples as before. Each new check also
+failed on a copy of the RTL whose SLIDE_CYCLES upper half reads zero.
+
+``signoff run signoff/rinca_ufd.toml --only coverage -j 4`` passed on the same
+sources with 99.815% of lines (2,157 of 2,161) and 99.37% of branches (946 of
+952).
 
 Not done or not checked
 -----------------------
 
 * Gate-level simulation was not run with the new checks.
-* The bench has its twelve runs, so no run or plusarg was added.
-* ``spare_stamp`` is dead logic in every engine. It was left in the RTL.
+* The bench keeps its twelve runs. The ``pair`` case was added to
+  ``test=directed`` and the ``workload`` window to the lone-engine loop of
+  ``test=engines``.

@@ -21,6 +21,10 @@ module rinca_ufd_tb;
   localparam int QUIET_SLIDE_CYCLES = QUIET_LOAD_CYCLES + QUIET_CHECK_CYCLES + QUIET_PEEL_CYCLES;
   localparam int QUIET_SLIDE_BOUND = QUIET_SLIDE_CYCLES + QUIET_SLIDE_CYCLES / 100;
 
+  // the peel of a slide whose newest round holds one pair of neighbouring defects
+  localparam int PAIR_PEEL_CYCLES = WINDOW + 8 * HOP_CYCLES + 40;
+  localparam int PAIR_PEEL_BOUND = PAIR_PEEL_CYCLES + PAIR_PEEL_CYCLES / 100;
+
   // a slide releases its rounds and offers its mask at nearly the same time, in either order
   localparam int RELEASE_SLACK = 64;
 
@@ -1083,6 +1087,7 @@ module rinca_ufd_tb;
   longint sample_cycles [$];
   logic [2:0] sample_phases [$];
   int slide_busy [int];
+  int slide_peel [int];
 
   task automatic sample_phases_loop();
     logic [31:0] status;
@@ -1105,6 +1110,7 @@ module rinca_ufd_tb;
       if (status[3:1] == 3'd3 && offers > read_for) begin
         read_register(ADDRESS_SLIDE_CYCLES, value);
         slide_busy[offers - 1] = int'(value[15:0]);
+        slide_peel[offers - 1] = int'(value[31:16]);
         read_for = offers;
       end
     end
@@ -1112,11 +1118,13 @@ module rinca_ufd_tb;
   endtask
 
   // Each sample stands for the cycles from halfway after the one before to halfway before the one after.
-  // SLIDE_CYCLES leaves out the commit cycle, which is added back.
+  // SLIDE_CYCLES leaves out the commit cycle, which is added back. The peel and commit figure is
+  // counted, and the rest of the busy time is shared out over load, check and grow by the samples.
   task automatic phase_figures(input int slide_cycles);
     real weight [6];
     real busy_weight;
     real busy;
+    real peel;
     int slides;
     int idle;
     int load_cycles;
@@ -1131,6 +1139,7 @@ module rinca_ufd_tb;
       weight[phase] = 0.0;
     end
     busy = 0.0;
+    peel = 0.0;
     slides = 0;
     for (int i = 1; i < transfer_cycles.size(); i++) begin
       if (transfer_flush[i] || transfer_flush[i - 1]) begin
@@ -1141,6 +1150,7 @@ module rinca_ufd_tb;
         return;
       end
       busy += slide_busy[i] + 1;
+      peel += slide_peel[i] + 1;
       slides++;
       for (int j = 0; j < sample_cycles.size(); j++) begin
         real low;
@@ -1163,15 +1173,16 @@ module rinca_ufd_tb;
       return;
     end
     busy = busy / slides;
+    peel = peel / slides;
     busy_weight = weight[1] + weight[2] + weight[3] + weight[4] + weight[5];
-    if (busy_weight == 0.0) begin
-      fail("no STATUS sample inside a slide");
+    if (weight[1] + weight[2] + weight[3] == 0.0) begin
+      fail("no STATUS sample inside a slide before its peel");
       return;
     end
-    load_cycles = int'(busy * weight[1] / busy_weight);
-    check_cycles = int'(busy * weight[2] / busy_weight);
-    grow_cycles = int'(busy * weight[3] / busy_weight);
-    peel_cycles = int'(busy * (weight[4] + weight[5]) / busy_weight);
+    peel_cycles = int'(peel);
+    load_cycles = int'((busy - peel) * weight[1] / (weight[1] + weight[2] + weight[3]));
+    check_cycles = int'((busy - peel) * weight[2] / (weight[1] + weight[2] + weight[3]));
+    grow_cycles = int'((busy - peel) * weight[3] / (weight[1] + weight[2] + weight[3]));
     idle = slide_cycles - int'(busy);
     $display("FIGURE load_cycles %0d", load_cycles);
     $display("FIGURE check_cycles %0d", check_cycles);
@@ -1710,10 +1721,11 @@ module rinca_ufd_tb;
     end
 
     read_register(ADDRESS_SLIDE_CYCLES, value);
-    if (value[15:0] > 0 && value[31:16] == 16'd0) begin
-      pass($sformatf("SLIDE_CYCLES %0d for the last slide", value[15:0]));
+    if (value[31:16] > 16'd0 && value[31:16] < value[15:0]) begin
+      pass($sformatf("SLIDE_CYCLES %0d for the last slide, %0d of them in its peel", value[15:0], value[31:16]));
     end else begin
-      fail($sformatf("SLIDE_CYCLES %08h", value));
+      fail($sformatf("SLIDE_CYCLES %08h, a slide of %0d cycles with a peel of %0d", value, value[15:0],
+                     value[31:16]));
     end
     read_register(ADDRESS_GROW_ROUNDS, value);
     if (value[6:0] > 0 && value[6:0] <= 64 && value[31:7] == 25'd0) begin
@@ -1769,8 +1781,12 @@ module rinca_ufd_tb;
     logic [31:0] engine_cycles;
     logic [31:0] hop;
     logic [31:0] zero_cycles;
+    string alone_cases [2];
+    string alone_figures [2];
 
     masks = '{8'h01, 8'h03, ENGINE_MASK};
+    alone_cases = '{"pheno", "workload"};
+    alone_figures = '{"alone_slide_cycles", "alone_workload_slide_cycles"};
     counts = '{1, 2, ENGINES};
     start_up();
     ft_mode = FT_RANDOM;
@@ -1792,28 +1808,36 @@ module rinca_ufd_tb;
 
     // each engine alone decodes a window, so a mask bit that never reaches its engine hangs.
     // the engines are copies and a lone engine meets no other requester at the banks or the
-    // frontier, so every engine takes exactly as long as engine 0
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      core_reset();
-      wait_pclk(6);
-      write_register(ADDRESS_CTRL, {16'h0, 8'(1 << engine), 8'h01});
-      play_prefix(WINDOW, 400000);
-      read_register(ADDRESS_SLIDE_CYCLES, engine_cycles);
-      read_register(ADDRESS_HOP, hop);
-      if (engine == 0) begin
-        alone_cycles = engine_cycles;
-        $display("FIGURE alone_slide_cycles %0d", alone_cycles);
-      end else if (engine_cycles == alone_cycles && engine_cycles != 32'd0) begin
-        pass($sformatf("engine %0d alone decodes in %0d cycles, as engine 0", engine, engine_cycles));
-      end else begin
-        fail($sformatf("engine %0d alone decodes in %0d cycles, engine 0 in %0d", engine, engine_cycles, alone_cycles));
+    // frontier, so every engine takes exactly as long as engine 0. The denser workload window
+    // is played as well, because it shows a fault in one context of one engine that pheno does not.
+    foreach (alone_cases[k]) begin
+      clear_case();
+      load_case(alone_cases[k]);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        core_reset();
+        wait_pclk(6);
+        write_register(ADDRESS_CTRL, {16'h0, 8'(1 << engine), 8'h01});
+        play_prefix(WINDOW, 400000);
+        read_register(ADDRESS_SLIDE_CYCLES, engine_cycles);
+        read_register(ADDRESS_HOP, hop);
+        if (engine == 0) begin
+          alone_cycles = engine_cycles;
+          $display("FIGURE %s %0d", alone_figures[k], alone_cycles[15:0]);
+        end else if (engine_cycles == alone_cycles && engine_cycles[15:0] != 16'd0) begin
+          pass($sformatf("engine %0d alone decodes the %s window in %0d cycles with a %0d-cycle peel, as engine 0",
+                         engine, alone_cases[k], engine_cycles[15:0], engine_cycles[31:16]));
+        end else begin
+          fail($sformatf("engine %0d alone decodes the %s window in %0d cycles with a %0d-cycle peel, engine 0 in %0d and %0d",
+                         engine, alone_cases[k], engine_cycles[15:0], engine_cycles[31:16], alone_cycles[15:0],
+                         alone_cycles[31:16]));
+        end
+        if (hop[3:0] == 4'(HOP_CYCLES)) begin
+          pass($sformatf("HOP %08h with engine %0d alone", hop, engine));
+        end else begin
+          fail($sformatf("HOP %08h with engine %0d alone, an uncontended hop takes %0d cycles", hop, engine, HOP_CYCLES));
+        end
+        abandon_stream();
       end
-      if (hop[3:0] == 4'(HOP_CYCLES)) begin
-        pass($sformatf("HOP %08h with engine %0d alone", hop, engine));
-      end else begin
-        fail($sformatf("HOP %08h with engine %0d alone, an uncontended hop takes %0d cycles", hop, engine, HOP_CYCLES));
-      end
-      abandon_stream();
     end
 
     // an all-zero mask falls back to engine 0, so the window takes exactly as long as with engine 0 alone
@@ -1823,10 +1847,11 @@ module rinca_ufd_tb;
     expect_register("an all-zero engine mask reads zero", ADDRESS_CTRL, 32'h0000_0001);
     play_prefix(WINDOW, 400000);
     read_register(ADDRESS_SLIDE_CYCLES, zero_cycles);
-    if (zero_cycles == alone_cycles && zero_cycles != 32'd0) begin
-      pass($sformatf("an all-zero engine mask decodes in %0d cycles, as engine 0 alone", zero_cycles));
+    if (zero_cycles == alone_cycles && zero_cycles[15:0] != 16'd0) begin
+      pass($sformatf("an all-zero engine mask decodes in %0d cycles, as engine 0 alone", zero_cycles[15:0]));
     end else begin
-      fail($sformatf("an all-zero engine mask decodes in %0d cycles, engine 0 alone in %0d", zero_cycles, alone_cycles));
+      fail($sformatf("an all-zero engine mask decodes in %0d cycles with a %0d-cycle peel, engine 0 alone in %0d and %0d",
+                     zero_cycles[15:0], zero_cycles[31:16], alone_cycles[15:0], alone_cycles[31:16]));
     end
     abandon_stream();
     write_register(ADDRESS_CTRL, 32'h0000_FF01);
@@ -1980,6 +2005,7 @@ module rinca_ufd_tb;
     play_prefix(WINDOW + COMMIT, 60000);
     read_register(ADDRESS_SLIDE_CYCLES, value);
     $display("FIGURE carry_slide_cycles %0d", value[15:0]);
+    $display("FIGURE carry_peel_cycles %0d", value[31:16]);
 
     // the flush slide after it holds no detection event
     expected_slides.push_back(case_slides[2]);
@@ -1994,8 +2020,32 @@ module rinca_ufd_tb;
       fail($sformatf("carry flush slide in %0d cycles, a slide with no event takes %0d to %0d", value[15:0],
                      QUIET_SLIDE_CYCLES, QUIET_SLIDE_BOUND));
     end
+    if (value[31:16] == 16'(QUIET_PEEL_CYCLES)) begin
+      pass($sformatf("carry flush slide peels in %0d cycles, as a slide with no event", value[31:16]));
+    end else begin
+      fail($sformatf("carry flush slide peels in %0d cycles, a slide with no event in %0d", value[31:16],
+                     QUIET_PEEL_CYCLES));
+    end
     if (expected_slides.size() == 0) begin
       pass("carry flush slide equal to the model's");
+    end
+    abandon_stream();
+
+    // peel of one pair in the newest round, engine 0 alone from a core reset
+    core_reset();
+    wait_pclk(6);
+    write_register(ADDRESS_CTRL, 32'h0000_0101);
+    clear_case();
+    load_case("pair");
+    play_prefix(WINDOW, 60000);
+    read_register(ADDRESS_SLIDE_CYCLES, value);
+    $display("FIGURE pair_peel_cycles %0d", value[31:16]);
+    if (value[31:16] >= 16'(PAIR_PEEL_CYCLES) && value[31:16] <= 16'(PAIR_PEEL_BOUND)) begin
+      pass($sformatf("pair slide peels in %0d cycles, %0d to %0d for one pair in the newest round", value[31:16],
+                     PAIR_PEEL_CYCLES, PAIR_PEEL_BOUND));
+    end else begin
+      fail($sformatf("pair slide peels in %0d cycles, one pair in the newest round takes %0d to %0d", value[31:16],
+                     PAIR_PEEL_CYCLES, PAIR_PEEL_BOUND));
     end
     abandon_stream();
 
