@@ -167,3 +167,54 @@ dropped by a filter must still return its entry and credit; the spare bypass
 returns responses in grant order, which both protocol models must then allow;
 the new time-edge layout is seen by the peel lanes as well; and the model's
 figures leave out the floor of one cycle a bitmap word.
+
+Findings at closure
+-------------------
+
+These were found in the RTL and the layout after the freeze, by the mutant
+study, the bench's coverage and the bus plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CL-1
+     - minor
+     - ``spare_stamp`` in every engine is written and never read, so its
+       flops and logic serve no function (a mutant of it survives with no
+       test able to kill it).
+     - Removed, and ``req_stamp`` loads only when a request enters from
+       issue.
+     - The bench and mutant runs of commit 4778861, which removed it; no
+       mutant can land on it any more.
+   * - CL-2
+     - major
+     - The engine's guard for a LINK whose root changed between the read and
+       the swap was provoked by no bench case, so a fault in it could pass.
+     - Vectors ``link_race`` race two and four engines on one root from a
+       core reset.
+     - Bench ``test=directed``. A probe counted 14 and 26 failed LINKs there,
+       and the four-engine pass hangs with the rank check removed. The bench
+       cannot count the guard's firings at the ports.
+   * - CL-3
+     - minor
+     - The carry-slide bound of 1,019 cycles was 10 above one measurement and
+       moved with every change that slowed that slide.
+     - The flush slide with no event takes ``B + 2W + S + 13`` = 308 cycles
+       (specification, section Flush), and the bench holds it to 1% above.
+     - Bench ``test=flush`` and the ``carry`` vectors; a lowered bound fails.
+   * - CL-4
+     - major
+     - The east feedthrough station sat 66 um in from the east edge with a
+       61 um spread (bus plan, run R4), so what the east neighbour sees
+       depended on the placer.
+     - Both stations are placed in fences at their ports, found by query
+       from the ports and the station clock gates, and each ``ft_in`` bit
+       stands at the height and layer of its ``ft_out`` bit.
+     - Placement of run R7 (fences of 8.30 and 9.13 um at the edges); the bus
+       plan of a routed run with the fences has not been made yet.

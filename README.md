@@ -19,9 +19,10 @@ graph stage, 57 pins break the slew limit, the correction registers sit up to
 9 ps outside the port skew window, the slide time misses its target, and the
 setup figure moved by more than 2% from R4's record because the detailed
 router did not repeat itself. Hold, DRC, LVS, routing and IR drop pass. Every
-miss stands in `signoff/pending` with its figure. The RTL and flow changes
-made since (see the RTL freeze below) took the trial R6 to -18.6 ps at global
-route, and have not yet been through detailed routing.
+miss stands in `signoff/pending` with its figure. The table below gives R5's
+figures; the work since R5 (RTL changes after the freeze, below, and the flow
+changes tried in R7, `runs/r7_flow_trial.rst`) has been through global
+routing only.
 
 ## Targets and results
 
@@ -30,14 +31,14 @@ route, and have not yet been through detailed routing.
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup WNS -245.5 ps, TNS -12.0 ns (open; R4 -207.9 ps) | sign-off, run R5 |
 | hold at FF | no miss | 4.5 ps of slack | sign-off, run R5 |
 | scan shift at 100 MHz | no miss | setup 546 ps and hold 4.5 ps of slack | sign-off, run R5 |
-| slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open); 23,755 at commit c99debf | bench `test=workload`, run R5 |
+| slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open); 20,796 at commit b1cd528 (bitmap frontier) | bench `test=workload`, run R5; sign-off bench at b1cd528 |
 | find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; stage 4 to 5 misses 1.111 ns by 4.5 ps in routed timing (open; met by 2.9 ps in R4), the others keep 13 ps or more | bench, and target check on run R5 |
 | feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (477, 578 and 470 ps of slack) | bench, and target check on run R5 |
 | flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R5 |
-| coverage | 90% of lines and branches | 99.80% and 99.48% | sign-off, run R5 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (28 of 30 and 19 of 20 with the bench of e2332de, on c99debf) | sign-off, run R5 |
+| coverage | 90% of lines and branches | 99.80% and 99.48% (99.815% and 99.37% at a0a6287) | sign-off, run R5 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (27 of 30 and 20 of 20 at commit a0a6287, the three survivors shown equivalent) | sign-off, run R5; sign-off mutants at a0a6287 |
 | equivalence, crossings, structure | pass | pass | sign-off, run R5 |
-| planned size | about 52,000 cells | 104,669 synthesized cells, 122,365 placed (taps, fill aside) | sign-off, run R5 |
+| planned size | about 52,000 cells in the statement of work; about 105,000 in the plan, corrected after trial synthesis (below) | 104,669 synthesized cells, 122,365 placed (taps, fill aside) | sign-off, run R5 |
 | utilization at the floorplan | 48% | 48.01%, core 347.22 x 172.80 um, die 351.54 x 177.12 um | target check, run R5 |
 | SLVT share | at most 32% of cells | 3.5% | target check, run R5 |
 | signal layers | M2 to M7 | M2 to M7, none on M8 and M9 | sign-off routing, run R5 |
@@ -45,7 +46,35 @@ route, and have not yet been through detailed routing.
 | slew | 320 ps | 57 pins over at SS, worst 406 ps (open) | sign-off, run R5 |
 | static IR drop | 3% a rail | 2.56% (17.9 mV) at 114.6 mW, SRAM power from the estimates | sign-off, run R5 |
 | clock | port registers within 55.6 ps of the mean | 64.7 ps at SS (open); mean arrival 322 ps, skew 131 ps at SS | sign-off, run R5 |
-| SRAM clock lead | about 40 ps ahead | -47.1 to 41.7 ps at SS (open) | target check, run R5 |
+| SRAM clock lead | withdrawn from the plan; setup and hold at every SRAM pin bind | -47.1 to 41.7 ps at SS, as a figure | target check, run R5 |
+| register skew at SS, SRAMs aside | at most 80 ps (closure target) | 144.8 ps (open) | target check on run R5's final database |
+
+The statement of work estimated about 52,000 cells. The full slice at
+ENGINES = 4, the smallest count it accepts, synthesizes to about twice that
+with every unit at its stated size, so the plan's size was corrected to about
+105,000 cells. The design is neither padded nor cut to meet either figure.
+The cells of each unit come from a synthesis that keeps the hierarchy
+(`make unit-cells`, commit 04f2131), which counts 117,728 cells against 105,825
+for the flat synthesis of the flow, because no logic is shared or removed
+across unit boundaries:
+
+| unit | instances | cells | area (um2, macros included) |
+|---|---|---|---|
+| `ufd_engine` | 4 | 50,172 | 6,085.0 |
+| `ufd_peeler` (four lanes, dispatch, forest stores) | 1 | 25,521 | 8,777.3 |
+| `ufd_vertex_bank` | 8 | 12,785 | 6,998.4 |
+| `ufd_xbar` | 1 | 10,624 | 1,290.0 |
+| `ufd_ingest` (ring buffer) | 1 | 5,413 | 2,250.3 |
+| `ufd_output` | 1 | 4,022 | 554.5 |
+| `ufd_edge_bank` | 4 | 3,644 | 1,794.0 |
+| `ufd_frontier` (two lists) | 1 | 2,672 | 1,701.3 |
+| `ufd_regs` | 1 | 1,082 | 149.0 |
+| `ufd_feedthrough` | 1 | 1,062 | 178.3 |
+| `ufd_apb` | 1 | 412 | 53.5 |
+| `ufd_sequencer` | 1 | 280 | 36.9 |
+| `ufd_reset_sync` and top-level logic | 3 | 39 | 3.9 |
+
+The four engines hold 43% of the cells, and the peeler 22%.
 
 Run records and their diagnosis are in `runs/`. The open items are listed in
 `signoff/pending`. The bus plan (`doc/bus_plan.rst`, written by
@@ -70,10 +99,15 @@ Changes since the freeze:
 |---|---|---|
 | c99debf | each peel lane registers the graph decode and the edge results (decode and probe registers) | run R4's sign-off: 173 of the 230 failing setup endpoints start at a lane's `graph_vertex` |
 | bc1fa21 | the visit queue's clock gates load on every full edge result, so their enable no longer waits on the crossbar grant | trial R6 at global route: its nine failing endpoints are those enables |
+| 4778861 | engine contexts register their requests, the graph decode reads one-hot tables, `spare_stamp` removed | trial R6: context `path_count` to `req_addr` -68.5 ps, lane decode -51.0 ps before repair; mutant study: `spare_stamp` is never read |
+| b1cd528 | the frontier holds bitmaps instead of lists and cannot overflow; no push into a cluster with boundary contact | pending slide-time row: 23,755 cycles against 15,300 |
+| a0a6287 | SLIDE_CYCLES gives the peel phase's own cycles in bits 31:16 | a surviving mutant that only lengthens the peel, which no port showed apart from growth |
 
-Both keep every flip mask, and the bench's slide takes 23,755 cycles (23,718
-at the freeze). Neither has been through the full flow yet: R6 took the first
-to global route only.
+Each keeps every flip mask. The bench's slide takes 20,796 cycles at b1cd528
+(23,718 at the freeze). The standard cells take 13,620 um2 at b1cd528 (13,159
+at the freeze), 48.8% of the frozen core with the macros, inside the 49% that
+the floorplan allows. Trial R7 took the RTL of 04f2131 (c99debf and bc1fa21)
+to global route; the later commits have not been placed yet.
 
 ## Layout of the repository
 
@@ -108,9 +142,13 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 | `make ci` | the test command of CI: vector check, `signoff run --only lock,design,bench,mutants,coverage`, the flow to the placed database, `signoff run --early` on it and the floorplan check |
 | `make place` | synthesis to detailed placement in `build/rinca_ufd/` |
 | `make final` | on to the clock tree, repair, global and detailed routing, fill, the ECO and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
-| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and a second detailed route of every net on the updated guides (`eco.odb`), from which `final.odb` is written |
-| `make bus-plan` | the bus plan of the feedthrough, the syndrome and correction buses and the crossbar to each bank, from the final database and its SPEF (`bus_plan.rst`) |
-| `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own), netlist, SPEF and the SDC of both modes |
+| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and, where the repair changed anything, a second detailed route of every net on the updated guides (`eco.odb`), from which `final.odb` is written |
+| `make bus-plan RUN_NAME=...` | the bus plan of the feedthrough, the syndrome and correction buses and the crossbar to each bank, with the stage tables of the hop and the feedthrough, from the final database and its SPEF, written to `doc/bus_plan.rst` with the run named at its head (`make signoff` writes the same plan into the build) |
+| `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own, from constraints without port drivers), netlist, SPEF and the SDC of both modes |
+| `make views-commit` | copies the text views (LEF, both Liberty files, both SDC files, netlist) into `views/` as built |
+| `make lef-check` | holds the LEF abstract against the GDS: outline, every pin's layer and shape, supply pins on M9, obstructions |
+| `make liberty-check` | reads each Liberty view back into a one-instance top at the port budgets and compares its port figures with the block's own timing at that corner |
+| `make unit-cells` | a synthesis that keeps the hierarchy, and the cells and area of each unit (`build/rinca_ufd/unit_cells.txt`) |
 | `make signoff` | everything above from the committed files (the bus plan too), then `signoff run signoff/rinca_ufd.toml` in full and the project's own checks: `scan-shift` (every chain of the final netlist shifted in Icarus), `four-state` (no control output unknown after reset, Icarus) and `targets` (utilization, outline, SLVT share, clock latency, SRAM clock lead, pin sides, hop and feedthrough stages in routed timing); it passes when every miss is listed in `signoff/pending` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make vectors` | writes `tests/cases` again from the model |
