@@ -16,6 +16,7 @@ R4  34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0
 R5  569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0        122,365 32,142
 R6  3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923 30,502
 R7  04f2131   global route, trial          -134.8   -1.3     -22.7    0        not run  not run not run
+R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run not run
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -27,8 +28,8 @@ FF), and the DRC column gives the router's markers (R4 and R5: after the
 ECO's route); the KLayout deck found none beyond the rules that stock blocks
 break. R6 is a trial at 6 threads: its figures are the flow's own after repair
 at global route, its cells the detailed placer's count there, and its area
-the design area at placement. R7 is a trial of the closure flow changes on
-the RTL of 04f2131, with files of its clone changed between stages; its
+the design area at placement. R7 and R7b are trials of the closure flow
+changes on the RTL of 04f2131, with files of its clone changed between stages; its
 figures are the flow's own after repair at global route, and its cell count
 and area were not taken (``r7_flow_trial.rst``).
 

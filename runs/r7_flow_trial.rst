@@ -88,3 +88,33 @@ onto M4.
 R7 stopped at global route: detailed routing starts only with timing nearly
 met. Trial R7b restarted at the tree with the clock nets on M5 to M7 and the
 distance cost of a tap doubled (0.6 ps/um).
+
+Trial R7b
+---------
+
+With the clock nets on M5 to M7 and 0.6 ps/um on a tap's distance, the tree
+repaired to -2.2 ps setup and 2.8 ps hold with 9,257 hold buffers (R7:
+10,147). At global route setup read -170.3 ps before repair, now led by the
+peeler's store lending paths (``lend_lane`` and ``fetch_index`` into the
+lanes' ``graph_place``) and the ``syn_valid`` input into the ingest, and hold
+-58.3 ps. The far-load step buffered 242 nets. After repair setup read
+-79.6 ps (TNS -1.76 ns) and hold -10.2 ps, with no overflow.
+
+The worst paths are still engine 2's ``lookup_vertex`` into
+``found_neighbour``, launched at 456.7 ps and captured at 342.7 ps. On the
+launch side the level-3 net drives ten loads (60.7 fF) and the level-5 net
+``clknet_5_9_0_clk_regs`` ten (55.2 fF), six of them forest store 0's slot
+gates, and the wire from that net's driver at x = 89.7 um to the level-7
+buffer at x = 35 um still costs 101.5 ps to that buffer's output. The tree
+builder places a level's buffer at the branch point of its H, not among its
+loads, so a hung gate far from the tap adds both its pin and a long wire to
+every flop below. The next step is to keep gates and SRAMs off the nets that
+drive tree buffers, each behind a buffer of its own placed at the tap, and to
+retime the engine's lookup, which is still about 980 ps of logic at
+synthesis on later RTL (commit 4778861).
+
+Stage times (elapsed, peak memory) from ``stage_resources.txt``: synthesis
+235 s (0.8 GB), placement stages 9 min in all (3.1 GB at most), the tree
+331 to 347 s (4.1 GB), its repair 688 to 746 s (4.5 GB), global route 3,125
+to 3,818 s (4.3 GB), mostly in hold repair. Detailed routing, extraction,
+the ECO and sign-off were not run.
