@@ -129,8 +129,9 @@ to global route; the later commits have not been placed yet.
 
 The flow needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
 Verilog, KLayout's Python module (in `$PYTHON_EXE`), the
-OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`, Python 3 and the
-machine's `signoff` command. `signoff` is the project's sign-off: it checks
+OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`, Python 3, GNU time
+(`/usr/bin/time`, for each stage's time and memory) and the machine's
+`signoff` command. `signoff` is the project's sign-off: it checks
 the bench, coverage and mutants, the netlists, the constraints, the timing of
 both modes at both corners, the layout, power and IR drop, DRC and LVS. Only
 its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
@@ -160,4 +161,9 @@ checksums of its inputs in `build/rinca_ufd/inputs/`, and the database of the
 stage before it counts by date. Detailed routing runs with `ROUTE_THREADS`
 (12), the other stages with `THREADS` (8). Every stage up to global routing
 repeats exactly at a fixed count; detailed routing did not (runs R4 and R5).
-Each detailed route takes up to 48 GB, so a 48 GB machine needs swap.
+Each detailed route takes up to 48 GB, so a 48 GB machine needs swap, and
+no two detailed routes may run at once. Every stage appends its elapsed time
+and peak memory to `build/rinca_ufd/stage_resources.txt`, and the detailed
+route writes the checksums of its database and guides to `route_inputs.sha`,
+so that two routes can be shown to start from the same inputs (`write_db`
+repeats byte for byte).
