@@ -726,15 +726,28 @@ pins are its M9 straps.
 Clock tree
 ----------
 
-The ``clk`` tree is one H-tree of ``BUFx12f`` and ``BUFx8`` buffers over
-every flop that no clock gate drives, with its wires estimated on M5. Each of
-the 104 clock gates hangs on the net of that tree whose arrival, plus the
-delay of the gate's own subtree, puts the gate's flops at the mean arrival of
-the other flops. The gate's enable then has one period less the gate's lead,
-about 150 ps, which makes the enable paths of the peel lanes and engines the
+The ``clk`` tree is one H-tree of ``BUFx12f`` buffers, with ``BUFx8`` at the
+leaves, over every flop that no clock gate drives. It is rooted at a
+``BUFx12f`` beside the ``clk`` pin and has eight levels down to about 1,000
+leaf nets of 4 to 12 flops each. Its wires are estimated on M5 (19 ohm/um)
+and routed on M5 to M7 only, so that the route matches the estimate.
+
+Each of the 104 clock gates hangs on the net of that tree whose arrival, plus
+the delay of the gate's own subtree, puts the gate's flops at the mean
+arrival of the other flops, with 0.6 ps charged for each micron between the
+net's driver and the gate. A net takes at most six gates and SRAMs. A gate
+whose flops span more than 80 um is first cloned, a clone for each 80 um
+along the longer side, so that each stretch gets a subtree and a tap of its
+own. The gate's enable then has one period less the gate's lead, about
+150 ps, which makes the enable paths of the peel lanes and engines the
 tightest of the gated logic. The tree builder's own gate tree balanced these
 branches from its estimates and left the gated flops up to 350 ps ahead of the
 others, so the flow places the gates itself (``flow/cts.tcl``).
+
+A gate or SRAM on a net that drives tree buffers slows every flop below that
+net, since the tree was balanced before it was hung. In trial R7 the flops
+spread 139 ps at the tree's estimate (320 to 459 ps), against the 80 ps that
+the register tree may spread at SS.
 
 Each SRAM clock pin takes a register tree net chosen from the slack at its own
 pins. The tree is first timed with every SRAM on the net that best meets the

@@ -102,3 +102,13 @@ mutants (542 s), the early run and the floorplan check all passing.
 A fourth, of commit 2c1d762 (the shift constraints holding both resets
 released), finished with exit 0 in 38 minutes 33 seconds with the same
 figures and every step passing.
+
+A rehearsal of commit 93cf639 (the bitmap frontier, the engine timing change
+and the closure flow changes), in a fresh clone with an empty HOME, finished
+with exit 0 in 39 minutes 22 seconds: lock, design, bench (16 of 16),
+coverage and mutants (551 s) passed, the floorplan check read the frozen
+outline at 48.77% and printed ``floorplan check: clean``, and the early run
+passed. Its placement read setup -95.1 ps (TNS -8.7 ns) and hold 8.2 ps with
+ideal clocks, against -5.6 ps for the RTL of 04f2131 in R7: the worst paths
+run from an engine's ``req_op`` through the crossbar's grant and the new
+frontier's append handshake into ``app_vertex``.
