@@ -112,3 +112,8 @@ passed. Its placement read setup -95.1 ps (TNS -8.7 ns) and hold 8.2 ps with
 ideal clocks, against -5.6 ps for the RTL of 04f2131 in R7: the worst paths
 run from an engine's ``req_op`` through the crossbar's grant and the new
 frontier's append handshake into ``app_vertex``.
+A rehearsal of commit a0a6287 (the peel count in SLIDE_CYCLES and the
+bench's new checks) finished with exit 0 in 35 minutes 47 seconds, with every
+step passing: mutants 90% and 100% of the control set, the floorplan check
+clean at 48.84%, and placement at setup -54.1 ps (TNS -3.4 ns) and hold
+8.1 ps with ideal clocks.
