@@ -35,6 +35,8 @@ and area were not taken (``r7_flow_trial.rst``).
 
 Records:
 
+* ``own_check_faults.rst``: each of the project's own checks failing on a
+  planted bad input.
 * ``r7_flow_trial.rst``: the closure flow changes to global route, the
   clock tree's spread and the clock nets on M4.
 
