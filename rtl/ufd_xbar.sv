@@ -24,17 +24,13 @@ module ufd_xbar
   input  logic [TARGETS*ID_BITS-1:0]      rd_id
 );
 
-  function automatic logic [REQUESTERS-1:0] higher(input logic [REQUESTERS-1:0] bits);
+  function automatic logic [REQUESTERS-1:0] spread(input logic [REQUESTERS-1:0] bits, input int first, input int last);
     logic [REQUESTERS-1:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < REQUESTERS; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+    seen = bits;
+    for (int span = first; span < last; span = span * 2) begin
+      seen = seen | (seen << span);
     end
     return seen;
-  endfunction
-
-  function automatic logic [REQUESTERS-1:0] first_set(input logic [REQUESTERS-1:0] bits);
-    return bits & ~higher(bits);
   endfunction
 
   function automatic logic [ID_BITS-1:0] encode(input logic [REQUESTERS-1:0] one_hot);
@@ -72,6 +68,10 @@ module ufd_xbar
   for (genvar t = 0; t < TARGETS; t++) begin : g_target
     logic [REQUESTERS-1:0] requests;
     logic [REQUESTERS-1:0] masked;
+    logic [REQUESTERS-1:0] masked_higher;
+    logic [REQUESTERS-1:0] requests_higher;
+    logic                  masked_any;
+    logic                  granted;
     logic [REQUESTERS-1:0] priority_mask;
     logic [OP_BITS-1:0]    op;
     logic [ADDR_BITS-1:0]  addr;
@@ -79,18 +79,35 @@ module ufd_xbar
 
     always_comb begin
       for (int r = 0; r < REQUESTERS; r++) begin
-        requests[r] = request_target[r][t] && bank_ready[t];
+        requests[r] = request_target[r][t];
       end
     end
 
     assign masked = requests & priority_mask;
-    assign grant[t] = (masked != '0) ? first_set(masked) : first_set(requests);
+
+    // Requests below each position, as a Kogge-Stone prefix of OR gates in two steps. The
+    // first step's result is kept, because without the cut ABC folds the prefix back into
+    // one chain of OA21 cells, which meets its wireless delay target but not the placed one.
+    (* keep *) logic [REQUESTERS-1:0] masked_group;
+    (* keep *) logic [REQUESTERS-1:0] requests_group;
+
+    assign masked_group = spread(masked, 1, 4);
+    assign requests_group = spread(requests, 1, 4);
+    assign masked_higher = spread(masked_group, 4, REQUESTERS) << 1;
+    assign requests_higher = spread(requests_group, 4, REQUESTERS) << 1;
+    assign masked_any = masked != '0;
+
+    // bank_ready is the same for every requester of the bank, so it gates the grant
+    // after the arbiter instead of every request ahead of it
+    assign granted = bank_ready[t] && (requests != '0);
+    assign grant[t] = {REQUESTERS{bank_ready[t]}}
+                    & (masked_any ? (masked & ~masked_higher) : (requests & ~requests_higher));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         priority_mask <= '0;
-      end else if (grant[t] != '0) begin
-        priority_mask <= higher(grant[t]);
+      end else if (granted) begin
+        priority_mask <= masked_any ? masked_higher : requests_higher;
       end
     end
 
@@ -118,12 +135,12 @@ module ufd_xbar
       if (rst) begin
         station_valid <= 1'b0;
       end else begin
-        station_valid <= grant[t] != '0;
+        station_valid <= granted;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (grant[t] != '0) begin
+      if (granted) begin
         station_op <= op;
         station_addr <= addr;
         station_data <= data;
