@@ -313,19 +313,19 @@ module ufd_engine
     end
   end
 
+  // the grant enters only the enables, as the spare or new choice is made without it
   always_ff @(posedge clk) begin
-    if (req_open && spare_valid) begin
-      req_op <= spare_op;
-      req_addr <= spare_addr;
-      req_data <= spare_data;
-      req_context <= spare_context;
-      req_discard <= spare_discard;
-    end else if (req_open && new_valid) begin
-      req_op <= new_op;
-      req_addr <= new_addr;
-      req_data <= new_data;
-      req_context <= new_context;
-      req_discard <= new_discard;
+    if (req_open && (spare_valid || new_valid)) begin
+      req_op <= spare_valid ? spare_op : new_op;
+      req_addr <= spare_valid ? spare_addr : new_addr;
+      req_data <= spare_valid ? spare_data : new_data;
+      req_context <= spare_valid ? spare_context : new_context;
+      req_discard <= spare_valid ? spare_discard : new_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_open && !spare_valid && new_valid) begin
       req_stamp <= hop_clock;
     end
   end
@@ -366,9 +366,11 @@ module ufd_engine
     end
   end
 
+  // The address register is written into the free slot whether or not it is granted, so
+  // that the grant reaches only the count. A slot at or above the count holds nothing.
   always_ff @(posedge clk) begin
     for (int i = 0; i < OUTSTANDING; i++) begin
-      if (push && (write_slot == (OUTSTANDING_BITS+1)'(i))) begin
+      if (req_valid && (write_slot == (OUTSTANDING_BITS+1)'(i))) begin
         outstanding_context[i] <= req_context;
         outstanding_discard[i] <= req_discard;
         outstanding_measure[i] <= req_fresh;
@@ -393,7 +395,8 @@ module ufd_engine
   end
 
   // fields of the head's context, copied when its request becomes the head;
-  // a context waits while its answered request is out, so the copy holds
+  // a context waits while its answered request is out, so the copy holds, and
+  // copies taken while the request still waits for its grant are overwritten
   logic [CONTEXTS-1:0]     next_head;
   logic [CONTEXT_BITS-1:0] next_head_index;
   logic                    head_load;
@@ -409,7 +412,7 @@ module ufd_engine
   logic [3:0]              head_other_rank;
 
   assign next_head = (pop && (outstanding_count > (OUTSTANDING_BITS+1)'(1))) ? outstanding_context[1] : req_context;
-  assign head_load = (push && (write_slot == '0)) || (pop && (outstanding_count > (OUTSTANDING_BITS+1)'(1)));
+  assign head_load = (req_valid && (write_slot == '0)) || (pop && (outstanding_count > (OUTSTANDING_BITS+1)'(1)));
 
   // contexts travel one-hot; the index is encoded for the muxes on it
   always_comb begin
