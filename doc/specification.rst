@@ -593,6 +593,11 @@ word of the ring buffer (a modulo-64 pointer) with the next round slot.
 
 For a load it clears the banks, then reads the 34 window rounds and, for each
 detection event, sends SETDEF to the vertex and appends it to the ping list.
+Both leave from one address register, which takes the next vertex of a
+four-entry vertex queue once the SETDEF has been granted and the append taken.
+A skid register behind it takes a vertex from the queue while the address
+register waits, so the queue moves on registered state alone and the grant and
+the ready only steer the two registers. The order of the vertices is kept.
 For the peel it reads the window again and streams the defects as candidates
 in age and check order. At the commit it writes the carried events into the
 round at age 17, and releases the committed rounds.

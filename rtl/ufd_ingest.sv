@@ -153,6 +153,8 @@ module ufd_ingest
   logic                 out_free;
   logic                 out_load;
   logic [VERTEX_BITS-1:0] out_vertex;
+  logic                 skid_valid;
+  logic [VERTEX_BITS-1:0] skid_vertex;
 
   // accept a round
   assign syn_ready = ready & ~rst;
@@ -418,7 +420,8 @@ module ufd_ingest
   end
 
   assign stream_begin = ((load_state == LOAD_WAIT) & ~bank_clear_busy) | peel_start;
-  assign stream_end = stream_active & (take_age == 6'(SLOTS)) & ~events_any & ~event_valid & (queue_count == 3'd0) & out_free;
+  assign stream_end = stream_active & (take_age == 6'(SLOTS)) & ~events_any & ~event_valid & (queue_count == 3'd0)
+                    & ~skid_valid & out_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -609,28 +612,42 @@ module ufd_ingest
   end
 
   // address register for SETDEF and append, or for a candidate
+  // The queue pops into the address register, or into the skid register behind it when the
+  // address register is not taken this cycle. The pop then depends only on the skid being
+  // empty, and the crossbar grant and the ready inputs steer the two registers only.
   assign out_free = (~req_valid | req_grant) & (~app_valid | app_ready) & (~cand_valid | cand_ready);
-  assign out_load = (queue_count != 3'd0) & out_free;
+  assign out_load = (queue_count != 3'd0) & ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
       app_valid <= 1'b0;
       cand_valid <= 1'b0;
-    end else if (out_load) begin
-      req_valid <= ~stream_peel;
-      app_valid <= ~stream_peel;
-      cand_valid <= stream_peel;
+      skid_valid <= 1'b0;
     end else begin
-      req_valid <= req_valid & ~req_grant;
-      app_valid <= app_valid & ~app_ready;
-      cand_valid <= cand_valid & ~cand_ready;
+      if (out_free) begin
+        req_valid <= (skid_valid | out_load) & ~stream_peel;
+        app_valid <= (skid_valid | out_load) & ~stream_peel;
+        cand_valid <= (skid_valid | out_load) & stream_peel;
+        skid_valid <= 1'b0;
+      end else begin
+        req_valid <= req_valid & ~req_grant;
+        app_valid <= app_valid & ~app_ready;
+        cand_valid <= cand_valid & ~cand_ready;
+        skid_valid <= skid_valid | out_load;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_vertex <= queue_vertex[queue_head];
+    if (out_free && (skid_valid || out_load)) begin
+      out_vertex <= skid_valid ? skid_vertex : queue_vertex[queue_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_vertex <= queue_vertex[queue_head];
     end
   end
 
