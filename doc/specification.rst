@@ -245,7 +245,10 @@ unit                function                                                    
 ``ufd_graph`` is made of ``ufd_graph_decode``, which finds a vertex's place in
 the graph by table, and ``ufd_graph_select``, which picks the edge in one
 direction. The engines use ``ufd_graph`` whole, and the peel lanes put a
-register between its two parts.
+register between its two parts. The select also gives the neighbour and the
+edge index as a base and an offset each. The engines register these parts and
+add them behind the register, so that the late north qubit and row parity of
+the table feed no carry chain in the lookup stage.
 
 The wrappers ``ufd_sram_64x256``, ``ufd_sram_256x64``, ``ufd_sram_128x64`` and
 ``ufd_sram_256x128`` hold the kit macros (instance ``u_macro``).

@@ -101,8 +101,10 @@ module ufd_engine
   logic                    graph_exists;
   logic                    graph_boundary;
   logic                    graph_time_edge;
-  logic [VERTEX_BITS-1:0]  graph_neighbour;
-  logic [EDGE_BITS-1:0]    graph_edge;
+  logic [VERTEX_BITS-1:0]  graph_neighbour_base;
+  logic [4:0]              graph_neighbour_offset;
+  logic [EDGE_BITS-1:0]    graph_edge_base;
+  logic [QUBIT_BITS-1:0]   graph_edge_offset;
   logic [QUBIT_BITS-1:0]   graph_qubit;
   logic [CHECK_BITS-1:0]   graph_check;
   logic [SLOT_BITS-1:0]    graph_age;
@@ -126,7 +128,11 @@ module ufd_engine
   logic [1:0]              found_outcome;
   logic                    found_boundary;
   logic [VERTEX_BITS-1:0]  found_neighbour;
+  logic [VERTEX_BITS-1:0]  found_neighbour_base;
+  logic [4:0]              found_neighbour_offset;
   logic [EDGE_BITS-1:0]    found_edge;
+  logic [EDGE_BITS-1:0]    found_edge_base;
+  logic [QUBIT_BITS-1:0]   found_edge_offset;
   logic [3:0]              found_state;
   logic                    found_leave;
   logic                    lookup_move;
@@ -169,8 +175,12 @@ module ufd_engine
     .exists     (graph_exists),
     .boundary   (graph_boundary),
     .time_edge  (graph_time_edge),
-    .neighbour  (graph_neighbour),
-    .edge_index (graph_edge),
+    .neighbour        (),
+    .edge_index       (),
+    .neighbour_base   (graph_neighbour_base),
+    .neighbour_offset (graph_neighbour_offset),
+    .edge_base        (graph_edge_base),
+    .edge_offset      (graph_edge_offset),
     .qubit      (graph_qubit),
     .check      (graph_check),
     .age        (graph_age),
@@ -178,13 +188,16 @@ module ufd_engine
     .reverse    (graph_reverse)
   );
 
-  // directions past FUTURE end the entry
+  // directions past FUTURE end the entry; the neighbour and the edge index are
+  // registered in two parts and added behind the register
   always_ff @(posedge clk) begin
     if (lookup_move) begin
       found_context <= lookup_context;
       found_boundary <= graph_boundary;
-      found_neighbour <= graph_neighbour;
-      found_edge <= graph_edge;
+      found_neighbour_base <= graph_neighbour_base;
+      found_neighbour_offset <= graph_neighbour_offset;
+      found_edge_base <= graph_edge_base;
+      found_edge_offset <= graph_edge_offset;
       if (lookup_dir > DIR_FUTURE) begin
         found_outcome <= G_END;
       end else if (graph_exists) begin
@@ -194,6 +207,9 @@ module ufd_engine
       end
     end
   end
+
+  assign found_neighbour = found_neighbour_base + {{(VERTEX_BITS-5){found_neighbour_offset[4]}}, found_neighbour_offset};
+  assign found_edge = found_edge_base + EDGE_BITS'(found_edge_offset);
 
   always_comb begin
     case (found_outcome)

@@ -9,6 +9,10 @@ module ufd_graph
   output logic        time_edge,
   output logic [12:0] neighbour,
   output logic [13:0] edge_index,
+  output logic [12:0] neighbour_base,
+  output logic [4:0]  neighbour_offset,
+  output logic [13:0] edge_base,
+  output logic [8:0]  edge_offset,
   output logic [8:0]  qubit,
   output logic [7:0]  check,
   output logic [5:0]  age,
@@ -30,8 +34,12 @@ module ufd_graph
     .exists     (exists),
     .boundary   (boundary),
     .time_edge  (time_edge),
-    .neighbour  (neighbour),
-    .edge_index (edge_index),
+    .neighbour        (neighbour),
+    .edge_index       (edge_index),
+    .neighbour_base   (neighbour_base),
+    .neighbour_offset (neighbour_offset),
+    .edge_base        (edge_base),
+    .edge_offset      (edge_offset),
     .qubit      (qubit),
     .edge_age   (edge_age),
     .reverse    (reverse)
@@ -177,6 +185,10 @@ module ufd_graph_select
   output logic         time_edge,
   output logic [12:0]  neighbour,
   output logic [13:0]  edge_index,
+  output logic [12:0]  neighbour_base,
+  output logic [4:0]   neighbour_offset,
+  output logic [13:0]  edge_base,
+  output logic [8:0]   edge_offset,
   output logic [8:0]   qubit,
   output logic [5:0]   edge_age,
   output logic [2:0]   reverse
@@ -274,5 +286,17 @@ module ufd_graph_select
   end
 
   assign reverse = (dir < DIR_PAST) ? 3'd3 - dir : {dir[2:1], ~dir[0]};
+
+  // The same neighbour and edge index in two parts each, for a user that adds them behind
+  // a register. The late row parity and north qubit then enter no carry chain ahead of it.
+  logic space_dir;
+
+  assign space_dir = dir < DIR_PAST;
+  assign neighbour_base = (dir == DIR_PAST) ? place.past_vertex
+                        : ((dir == DIR_FUTURE) ? place.future_vertex : place.vertex);
+  assign neighbour_offset = !space_dir ? 5'd0 : (place.odd_row ? offset_odd : offset_even);
+  assign edge_base = space_dir ? place.space_base + {{5{qubit_step[8]}}, qubit_step}
+                   : 14'(SPACE_EDGES) + 14'((dir == DIR_PAST) ? place.past_vertex : place.vertex);
+  assign edge_offset = space_dir ? place.qubit_north : 9'd0;
 
 endmodule
