@@ -131,25 +131,37 @@ module ufd_engine_context
   end
 
   // address of the next request
+  // The result's address source arrives late, so it selects last, among values that are
+  // ready early. The priority of load, parent, graph end, other sources and swap is kept.
+  logic [ADDR_BITS-1:0] address_early;
+  logic [ADDR_BITS-1:0] address_response;
   logic [ADDR_BITS-1:0] address_next;
 
   always_comb begin
-    if (load) begin
-      address_next = ADDR_BITS'(load_vertex);
-    end else if (respond && (result_address == A_PARENT)) begin
-      address_next = ADDR_BITS'(resp_parent);
-    end else if ((respond && (result_address == A_VERTEX)) || (graph_return && (graph_outcome == G_END))) begin
-      address_next = ADDR_BITS'(vertex);
-    end else if (respond && (result_address == A_ROOT)) begin
-      address_next = cached ? ADDR_BITS'(other) : ADDR_BITS'(vertex);
-    end else if (respond && (result_address == A_NEIGHBOUR)) begin
-      address_next = ADDR_BITS'(neighbour);
-    end else if ((respond && (result_address == A_OTHER)) || swap) begin
-      address_next = ADDR_BITS'(other);
+    if (graph_return && (graph_outcome == G_END)) begin
+      address_early = ADDR_BITS'(vertex);
+    end else if (swap) begin
+      address_early = ADDR_BITS'(other);
     end else begin
-      address_next = address;
+      address_early = address;
     end
   end
+
+  always_comb begin
+    case (result_address)
+      A_PARENT: address_response = ADDR_BITS'(resp_parent);
+      A_VERTEX: address_response = ADDR_BITS'(vertex);
+      A_ROOT: address_response = cached ? ADDR_BITS'(other) : ADDR_BITS'(vertex);
+      A_NEIGHBOUR: address_response = ADDR_BITS'(neighbour);
+      A_OTHER: address_response = ADDR_BITS'(other);
+      default: address_response = address_early;
+    endcase
+    if (graph_return && (graph_outcome == G_END) && (result_address != A_PARENT)) begin
+      address_response = ADDR_BITS'(vertex);
+    end
+  end
+
+  assign address_next = load ? ADDR_BITS'(load_vertex) : (respond ? address_response : address_early);
 
   // events
   logic step;
