@@ -102,6 +102,17 @@ Changes since the freeze:
 | 4778861 | engine contexts register their requests, the graph decode reads one-hot tables, `spare_stamp` removed | trial R6: context `path_count` to `req_addr` -68.5 ps, lane decode -51.0 ps before repair; mutant study: `spare_stamp` is never read |
 | b1cd528 | the frontier holds bitmaps instead of lists and cannot overflow; no push into a cluster with boundary contact | pending slide-time row: 23,755 cycles against 15,300 |
 | a0a6287 | SLIDE_CYCLES gives the peel phase's own cycles in bits 31:16 | a surviving mutant that only lengthens the peel, which no port showed apart from growth |
+| d94f44c | each bank's round-robin grant from a two-step OR prefix, the first step kept, with bank_ready applied after the arbiter | placement of a0a6287 (ideal clocks, SS): setup WNS -54.1 ps, TNS -3,369 ps, the worst paths through the crossbar grant, the engine graph lookup and the result stage |
+| b8db2b8 | the engine's outstanding slots, head copy and address register no longer wait on the grant, which moves the count and the enables only | as above |
+| 98c0b1c | a skid register behind the ingest's address register, so the vertex queue pops on registered state | as above |
+| 229a09d | the engine's found register takes the neighbour and the edge index in two parts and adds them behind it | as above |
+| e220fe3 | the context's late address source selects last among early values | as above |
+
+Placed with ideal clocks at SS, commit e220fe3 has a setup WNS of -4.6 ps and a
+TNS of -12.5 ps against -54.1 ps and -3,369.3 ps at a0a6287, and 13,748.2 um2
+of standard cells at the floorplan, 48.98% of the frozen core. Its bench slide
+takes 20,809 cycles against 20,796 at a0a6287, and the quiet flush slide stays
+at 308. None of these five commits has been taken past placement.
 
 Each keeps every flip mask. The bench's slide takes 20,796 cycles at b1cd528
 (23,718 at the freeze). The standard cells take 13,620 um2 at b1cd528 (13,159
