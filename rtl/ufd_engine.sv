@@ -382,7 +382,7 @@ module ufd_engine
     end
   end
 
-  // The address register is written into the free slot whether or not it is granted, so
+  // the address register is written into the free slot whether or not it is granted, so
   // that the grant reaches only the count. A slot at or above the count holds nothing.
   always_ff @(posedge clk) begin
     for (int i = 0; i < OUTSTANDING; i++) begin

@@ -131,7 +131,7 @@ module ufd_engine_context
   end
 
   // address of the next request
-  // The result's address source arrives late, so it selects last, among values that are
+  // the result's address source arrives late, so it selects last, among values that are
   // ready early. The priority of load, parent, graph end, other sources and swap is kept.
   logic [ADDR_BITS-1:0] address_early;
   logic [ADDR_BITS-1:0] address_response;

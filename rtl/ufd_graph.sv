@@ -287,7 +287,7 @@ module ufd_graph_select
 
   assign reverse = (dir < DIR_PAST) ? 3'd3 - dir : {dir[2:1], ~dir[0]};
 
-  // The same neighbour and edge index in two parts each, for a user that adds them behind
+  // the same neighbour and edge index in two parts each, for a user that adds them behind
   // a register. The late row parity and north qubit then enter no carry chain ahead of it.
   logic space_dir;
 

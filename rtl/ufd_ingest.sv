@@ -612,7 +612,7 @@ module ufd_ingest
   end
 
   // address register for SETDEF and append, or for a candidate
-  // The queue pops into the address register, or into the skid register behind it when the
+  // the queue pops into the address register, or into the skid register behind it when the
   // address register is not taken this cycle. The pop then depends only on the skid being
   // empty, and the crossbar grant and the ready inputs steer the two registers only.
   assign out_free = (~req_valid | req_grant) & (~app_valid | app_ready) & (~cand_valid | cand_ready);

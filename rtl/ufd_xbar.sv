@@ -85,9 +85,9 @@ module ufd_xbar
 
     assign masked = requests & priority_mask;
 
-    // Requests below each position, as a Kogge-Stone prefix of OR gates in two steps. The
-    // first step's result is kept, because without the cut ABC folds the prefix back into
-    // one chain of OA21 cells, which meets its wireless delay target but not the placed one.
+    // requests below each position, a parallel prefix in two steps; the first step is kept,
+    // since without the cut abc folds the prefix back into one chain of oa21 cells, which
+    // meets its delay target without wires but not once placed
     (* keep *) logic [REQUESTERS-1:0] masked_group;
     (* keep *) logic [REQUESTERS-1:0] requests_group;
 
