@@ -87,3 +87,58 @@ reason = "an engine sends COMPRESS only for a vertex that its find stepped throu
 module = "ufd_regs"
 text = ["end else if (grow_cap) begin", "last_rounds <= (capped | grow_cap) ? GROWTH_LIMIT"]
 reason = "grow_cap needs 64 growth rounds, but every check lies at most eight edges from a north or south boundary edge (rows 1 to 16), and an odd cluster contains one that was odd in every earlier round and grew half an edge in each, so it reaches the boundary within 16 rounds and stops growing"
+
+# own checks on damaged copies of the built files
+# -o keeps make from remaking the damaged file, and so the flow stages before it, in the copy
+[[fault]]
+name = "floorplan_ring_turned"
+build = "openroad -no_init -threads 1 -exit tests/faults/turn_macro.tcl"
+command = "make THREADS=1 -o build/rinca_ufd/placed.odb floorplan-check"
+says = "u_ingest.u_ring.u_macro is placed R180"
+needs = ["build/rinca_ufd/floorplan.odb", "build/rinca_ufd/placed.odb"]
+
+# the target check fails on the clean copy too, on the rows of signoff/pending, so the listed-misses check
+# decides, and only after a report that reached its last line
+[[fault]]
+name = "targets_port_moved"
+build = "openroad -no_init -threads 1 -exit tests/faults/move_port.tcl"
+command = """make THREADS=1 -o build/rinca_ufd/floorplan.odb -o build/rinca_ufd/final.odb targets \
+  || { grep "^target check: [0-9]* failures$" build/rinca_ufd/targets.rpt \
+  && python3 scripts/listed_misses.py build/rinca_ufd/targets.rpt; }"""
+says = "target_ports_cor: NOT LISTED"
+needs = ["build/rinca_ufd/floorplan.odb", "build/rinca_ufd/final.odb", "build/rinca_ufd/final.spef"]
+
+[[fault]]
+name = "pending_hop_row_dropped"
+build = "grep -q '^target_hop_4_5_response_station_to_result ' signoff/pending && sed -i '/^target_hop_4_5_response_station_to_result /d' signoff/pending"
+command = "python3 scripts/listed_misses.py build/rinca_ufd/targets.rpt"
+says = "target_hop_4_5_response_station_to_result: NOT LISTED"
+needs = ["build/rinca_ufd/targets.rpt"]
+
+[[fault]]
+name = "scan_input_moved"
+build = "python3 tests/faults/plant_netlist.py si build/netsim/final.v"
+command = "make -o build/netsim/final.v scan-shift"
+says = "problems in the chains"
+needs = ["build/netsim/final.v"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/plant_netlist.py se build/netsim/final.v"
+command = "make -o build/netsim/final.v scan-shift"
+says = "chains disagree with the trace"
+needs = ["build/netsim/final.v"]
+
+[[fault]]
+name = "core_reset_tied"
+build = "python3 tests/faults/plant_netlist.py reset build/netsim/final.v"
+command = "make -o build/netsim/final.v four-state"
+says = "unknown samples by output"
+needs = ["build/netsim/final.v"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/rinca_ufd/views/rinca_ufd.lef"
+command = "make -o build/rinca_ufd/views/done lef-check"
+says = "mismatch: cor_flip[0]"
+needs = ["build/rinca_ufd/views/rinca_ufd.lef", "build/rinca_ufd/views/rinca_ufd.gds"]
