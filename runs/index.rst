@@ -35,8 +35,9 @@ and area were not taken (``r7_flow_trial.rst``).
 
 Records:
 
-* ``own_check_faults.rst``: each of the project's own checks failing on a
-  planted bad input.
+* ``own_check_faults.rst``: the sign-off configuration's fault entries, each
+  of which plants a bad input for one of the project's own checks, and their
+  run on R5's products.
 * ``r7_flow_trial.rst``: the closure flow changes to global route, the
   clock tree's spread and the clock nets on M4.
 

@@ -5,6 +5,8 @@ The LEF check (``make lef-check``, ``scripts/check_lef.py``) was run once on
 a copy of the abstract in which one pin had been moved, to see it fail. The
 abstract and the GDS were written by ``make views`` from run R5's final
 database, in a build folder that holds a copy of R5's build.
+The same move is now planted by sign-off's faults check, as the entry
+``lef_pin_moved`` (run record "Own checks on bad inputs").
 
 The copy differs from the abstract in one line. The M5 shape of
 ``cor_flip[0]`` on the north edge was moved 1.2 um east, onto a track that no

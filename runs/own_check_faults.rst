@@ -1,67 +1,144 @@
 Own checks on bad inputs
 ========================
 
-Each check that the project writes was run once on an input with a planted
-fault and failed. None of them is a ``[[fault]]`` entry in the sign-off
-configuration yet, so the failing input and its output are kept here.
+Each of the project's own checks but the liberty check has a ``[[fault]]``
+entry in the sign-off configuration, and sign-off's faults check plants it.
+For each entry sign-off copies the project with its build into a folder of
+its own, runs the entry's build there, which damages one built file or the
+pending list, and then runs the check in the copy, through its make target
+where it has one. The entry is caught when that command exits with an error
+and prints the entry's words. The same command must pass, without those
+words, on a clean copy of the same build.
 
-================= ============================================================== ===============================
-check             bad input                                                      where the failure is kept
-================= ============================================================== ===============================
-floorplan check   the bc1fa21 netlist placed in the old outline computed from    below
-                  its area (349.758 um wide), and earlier the ring buffer
-                  turned to R180
-target check      run R5's final database and parasitics, whose register         below
-                  tree spreads over the 80 ps target
-listed misses     the target report of R5 with the hop 4-5 row taken out of a    below
-                  copy of the pending list
-scan shift        run R5's final netlist with one scan input tied to 0           below
-four-state        run R5's final netlist with the core reset synchronizer's      below
-                  output stage fed an unknown
-LEF check         a LEF with ``cor_flip[0]`` moved 1.2 um east                   ``lef_check_fault.rst``
-================= ============================================================== ===============================
+Each make target is called with ``-o`` on the built file that it depends on,
+so that make takes the damaged file as it is and starts no flow stage in the
+copy. The damaging scripts are in ``tests/faults/``. The netlist plants are
+those that the scan-shift and four-state scripts already carry for their own
+bad-input runs.
 
-Floorplan check, on the floorplan and placed databases of the bc1fa21
-rehearsal (commit ea93361's script)::
+================= =========================== ============================================= ============================================
+check             entry                       damage                                        words of the catch
+================= =========================== ============================================= ============================================
+floorplan check   ``floorplan_ring_turned``   ring buffer SRAM turned to R180 in the        ``u_ingest.u_ring.u_macro is placed R180``
+                                              placed database
+target check      ``targets_port_moved``      ``cor_flip[0]`` moved to the south edge of    ``target_ports_cor: NOT LISTED``
+                                              the final database
+listed misses     ``pending_hop_row_dropped`` the hop 4-5 row taken out of the pending      ``target_hop_4_5_response_station_to_result:
+                                              list                                          NOT LISTED``
+scan shift        ``scan_input_moved``        scan input of the middle flop of the longest  ``problems in the chains``
+                                              chain moved back one place, so that the flop
+                                              before it drops out
+scan shift        ``scan_enable_tied``        scan enable of that flop tied low, which the  ``chains disagree with the trace``
+                                              trace does not see and the shift does
+four-state        ``core_reset_tied``         first stage of the core reset synchronizer    ``unknown samples by output``
+                                              tied high, so the core never sees its reset
+LEF check         ``lef_pin_moved``           first shape of ``cor_flip[0]`` moved 1.2 um   ``mismatch: cor_flip[0]``
+                                              east in the abstract
+================= =========================== ============================================= ============================================
 
-    core outline 349.758 x 172.800 um
-    FAIL core outline 349.758 x 172.800 um is not the frozen 347.220 x 172.800 um
-    floorplan check: 1 failures
+The target check fails on the clean build as well, on the misses that the
+pending list holds, so its entry ends in the listed-misses check, as
+``make signoff`` does. The listed-misses check runs only after a report
+whose last line is the target check's count of failures, so that a target
+check that stops early is not taken for a catch.
 
-The R180 ring buffer case is in the run table's notes (``index.rst``).
+Words were chosen that a crash of the check cannot print. A scan-shift or
+four-state run that breaks off also prints its label and ``FAIL``, so those
+entries look for a phrase of the finding itself.
 
-Target check, on run R5's final database (commit 04f2131's script)::
+Run
+---
 
-    clk skew at ss, srams aside                  144.8 ps          at most 80 ps        FAIL
-    hop 4-5 response station to result           -4.5 ps slack     >= 0 ps at ss        FAIL
-    target check: 2 failures
+The faults were tried with the configuration of commit 50ed7ef, on a build
+folder that holds copies of run R5's products (commit 569196f): the
+floorplan, placed and final databases, the final SPEF, the final netlist as
+``build/netsim/final.v``, and the LEF abstract and GDS of its views. R5's own
+target report was written by an older target check that still judged the
+SRAM clock lead, so the report in that folder was written again by the
+current target check on R5's final database and SPEF (two failures, both on
+the pending list). The run and its result line::
 
-Listed misses, on that report, with the full pending list and then with the
-hop 4-5 row taken out of a copy of it::
+    signoff run signoff/rinca_ufd.toml --only faults -j 2 --out build/signoff/faults2
+    PASS  faults       7 of 7 items passed, 806 s
 
-    target_clk_skew_at_ss_srams_aside: listed
-    target_hop_4_5_response_station_to_result: listed
-    exit 0
+=========================== ========================================================== ========
+entry                       clean copy, then planted copy                              time (s)
+=========================== ========================================================== ========
+``floorplan_ring_turned``   ``floorplan check: clean``, then 2 failures                28
+``targets_port_moved``      2 failures, both listed, then ``ports cor_*`` unlisted     520
+``pending_hop_row_dropped`` both rows listed, then hop 4-5 unlisted                    2
+``scan_input_moved``        ``scan-shift PASS``, then 2 problems in the chains         402
+``scan_enable_tied``        clean run shared, then chain 2 fits no latency             374
+``core_reset_tied``         ``four-state PASS``, then 1,264 unknown samples            142
+``lef_pin_moved``           ``lef-check: PASS``, then 2 mismatches                     128
+=========================== ========================================================== ========
+
+Each time runs from the start of the entry's clean command to the end of its
+planted command, copies of the 950 MB build included, and was read from the
+dates of the logs. The two scan-shift entries share one clean run, which is
+counted in the first. The target entry runs the target check twice at one
+thread (about 4 min 24 s clean and 4 min 12 s planted), and is the longest.
+
+Lines from the planted copies::
+
+    FAIL u_ingest.u_ring.u_macro has no keep-out: row ROW_1_1 reaches into its halo
+    FAIL u_ingest.u_ring.u_macro is placed R180
+    floorplan check: 2 failures
+
+    ports cor_*                                  299 ports, 1 off the edge                    north edge                                 FAIL
+      cor_flip[0] is on the south edge
+    target check: 3 failures
+    target_ports_cor: NOT LISTED
+
     target_clk_skew_at_ss_srams_aside: listed
     target_hop_4_5_response_station_to_result: NOT LISTED
-    exit 1
 
-Scan shift, with ``.SI(_006553_)`` of
-``g_engine[2].u_engine.g_context[1].u_context.address[5]`` changed to
-``.SI(1'b0)`` in a copy of R5's final netlist, exit 1::
+    planted: SI of \cor_flip[150]$_DFF_P_ (chain 2, place 508) moved to the QN of place 506
+    FAIL chain 2 forks after 507 flops into \cor_flip[150]$_DFF_P_, \cor_flip[187]$_DFF_P_
+    FAIL 509 flops are on no chain, \app_vertex[40]$_DFFE_PP_, \app_vertex[42]$_DFFE_PP_, \app_vertex[43]$_DFFE_PP_ among them
+
+    FAIL chain 2: no latency fits scan_out (43 unknown samples after cycle 1016)
+    scan-shift FAIL: 1 chains disagree with the trace; ...
+
+    planted: D of \u_core_reset.u_sync.stage1$_DFF_P_ tied high
+    four-state FAIL: syn_ready is x at clk cycle 0 after reset (30.441 ns); unknown samples by output: syn_ready 600, cor_valid 600, apb_irq 64; ...
+
+    lef-check: mismatch: cor_flip[0]: LEF M5 104.304 177.036 104.328 177.12 has no equal in the GDS
+    lef-check: mismatch: cor_flip[0]: GDS M5 103.104 177.036 103.128 177.12 has no equal in the LEF
+    lef-check: FAIL, 2 mismatches
+
+Limits
+------
+
+R5's products predate the RTL changes since the freeze and the flow changes
+of trial R7, and the entries have not been run on a newer build. They name
+the ring buffer's instance, the port ``cor_flip[0]`` and the hop 4-5 row of
+the pending list. Where a name is gone, the damaging script or the build
+line stops with an error, which sign-off reports as an entry that can't run.
+When the hop 4-5 miss is closed and its row leaves the pending list, the
+listed-misses entry must move to another row.
+
+The planted port exercises only the port rows of the target check, not its
+timing rows. The liberty check has no entry, because it fails on the clean
+views (run record "Liberty read-back on R5's views"). The LEF check's other
+tests (outline, pin layer, supply pins off M9) are not planted, and the
+missing M8 obstruction stays a case run by hand (run record "LEF check on an
+abstract with one pin moved").
+
+Earlier cases by hand
+---------------------
+
+Before the entries, each check was run once by hand on a bad input. The
+floorplan check failed on the bc1fa21 netlist placed in the old outline
+computed from its area::
+
+    FAIL core outline 349.758 x 172.800 um is not the frozen 347.220 x 172.800 um
+
+The scan shift failed on R5's final netlist with ``.SI(_006553_)`` of
+``g_engine[2].u_engine.g_context[1].u_context.address[5]`` tied to
+``1'b0``, and the four-state run on the same netlist with the ``D`` of
+``u_core_reset.rst_n_sync`` set to ``1'bx``::
 
     FAIL chain 14 ends at \g_engine[2].u_engine.g_context[0].u_context.neighbour[11]$_DFFE_PP_ after 791 flops, reaching no port
-    FAIL 225 flops are on no chain, \entry_vertex[36]$_DFFE_PP_, ... among them
-    scan-shift FAIL: 2 problems in the chains
-
-Four-state, with the ``D`` of ``u_core_reset.rst_n_sync`` changed to
-``1'bx`` in a copy of the same netlist, exit 1::
-
-    FAIL apb_irq is x at pclk cycle 2 after reset (58.300 ns)
-    FAIL the read of ID did not end within 64 pclk cycles
     four-state FAIL: syn_ready is x at clk cycle 0 after reset (30.441 ns); unknown samples by output:
     syn_ready 600, cor_valid 600, apb_pready 58, apb_pslverr 58, apb_irq 64
-
-Not done: the liberty check fails on the clean views (its record is
-``liberty_readback.rst``), so it has no bad-input case of its own, and none of
-these is yet planted by sign-off.

@@ -128,6 +128,7 @@ to global route; the later commits have not been placed yet.
 | `tb/` | the top-level testbench and the project's own SRAM macro models |
 | `model/` | the reference model, the vector generator, the phase estimate and the Murphi models of the bank protocol |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
+| `tests/faults/` | scripts that damage a copy of a built file or of the pending list for the sign-off configuration's `[[fault]]` entries |
 | `constraints/` | SDC for the `func` and `shift` modes and the clock crossings |
 | `flow/` | one script a stage: synthesis, floorplan, scan swap, power grid, placement, scan stitch, clock tree, repair, global and detailed routing, finish, GDS and hand-off views |
 | `scripts/` | the project's own checks: floorplan and scan (CI), scan shift, four-state simulation and targets (sign-off) |
@@ -178,3 +179,12 @@ and peak memory to `build/rinca_ufd/stage_resources.txt`, and the detailed
 route writes the checksums of its database and guides to `route_inputs.sha`,
 so that two routes can be shown to start from the same inputs (`write_db`
 repeats byte for byte).
+
+Each own check is seen to fail by sign-off's faults check. A `[[fault]]`
+entry of the sign-off configuration damages one built file in a copy of the
+project (the placed or final database, the final netlist or the LEF
+abstract) or takes a row out of the pending list there, and then runs the
+check's make target with `-o` on that file, so that the copy rebuilds
+nothing. The liberty check has no entry, because it fails on the clean views.
+The entries have been tried on copies of run R5's products (run record "Own
+checks on bad inputs").
