@@ -130,8 +130,8 @@ peel_errors         peel errors over all slides
 Cases
 -----
 
-``python3 model/gen_vectors.py`` writes twelve cases with fixed seeds. The
-streams are short enough for the RTL simulation (870 rounds and 49 slides in
+``python3 model/gen_vectors.py`` writes 22 cases with fixed seeds. The
+streams are short enough for the RTL simulation (1,210 rounds and 69 slides in
 all).
 
 ============== ================================================================== ====== ======
@@ -156,6 +156,9 @@ deep_finds     20 rounds at a 20% event rate, then a flush, whose finds step pas
 link_race      rows 5 and 6 fully set in rounds 10 to 13, so that two and four    34     2
                engines race their unions on one root
 pair           one data error between checks 67 and 76 in round 33, then a flush  34     2
+bank_pairs_N   two data errors in round 33, each between a check and its SW       34     2
+               neighbour, whose four vertices lie in vertex bank N, then a flush
+               (eight cases, N from 0 to 7)
 ============== ================================================================== ====== ======
 
 The phenomenological noise flips each data qubit and corrupts each
@@ -187,11 +190,11 @@ more, when one of these fails:
 * At each flush, the syndrome of the XOR of the masks since the previous
   flush equals the last measurement, so the committed flips explain every
   detection event.
-* In the directed cases (``flush_edge``, ``grow_sides``, ``carry``,
-  ``boundary_rows`` and ``three_clusters``), the applied data errors and the
-  corrections differ by a stabilizer. Their XOR must have no syndrome and an
-  even number of flips on data row 0, which every north-south logical
-  operator crosses an odd number of times.
+* In the directed cases (``flush_edge``, ``grow_sides``, ``carry``, ``pair``,
+  the ``bank_pairs`` cases, ``boundary_rows`` and ``three_clusters``), the
+  applied data errors and the corrections differ by a stabilizer. Their XOR
+  must have no syndrome and an even number of flips on data row 0, which
+  every north-south logical operator crosses an odd number of times.
 * Which end of an edge grown from both ends is queued depends on the engine
   order, which the bitmap frontier's index order makes irrelevant to the
   order of the next pass.

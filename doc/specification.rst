@@ -373,6 +373,19 @@ never meets a read. An operation that read the SRAM before a write to the
 same word landed takes the write buffer's word (forwarding). A bank thus
 serves a read every cycle and a writing operation every second cycle.
 
+Nothing else in a slide's timing depends on the bank that holds a vertex. When
+every vertex that a slide reaches has bit 2 of its index set, moving each
+defect four checks west in its row clears that bit. Where each check keeps its
+four space edges, every vertex then moves from bank ``b`` to bank ``b - 4``
+with the same bank index, frontier word and quarter and the same place in the
+index order, and every edge stays in its edge bank, so the slide takes the
+same number of cycles. The testbench checks this with the
+``bank_pairs`` vectors, two pairs of neighbouring defects in round 33 whose
+four vertices lie in one bank and one quarter, so that engine 0 alone READs
+them in consecutive cycles in the first check pass. Each of banks 4 to 7 is
+compared with the bank four below, both halves of ``SLIDE_CYCLES`` exactly,
+engine 0 alone after a core reset.
+
 Engines
 ~~~~~~~
 
@@ -794,7 +807,8 @@ run                   content
 ``test=dense``        a dense window, with more vertices queued than a list held
 ``test=flush``        finite streams and the last flush slide
 ``test=directed``     directed windows: growth from both sides of an even cluster,
-                      carried events, boundary rows, three clusters in one round
+                      carried events, boundary rows, three clusters in one round,
+                      the peel of one pair, one window in two vertex banks
 ``test=backpressure`` correction stalls and syndrome gaps
 ``test=seqerr``       round-index jumps, error flags and interrupt
 ``test=apb``          every register, unmapped and unaligned addresses

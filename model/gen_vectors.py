@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import random
 import sys
@@ -250,6 +251,34 @@ def case_pair():
     return stream
 
 
+# first check of each pair in banks 4 to 7, whose copies in banks 0 to 3 lie eight columns west
+BANK_PAIR_PLACES = {
+    4: [(6, 14), (8, 10)],
+    5: [(6, 16), (8, 12)],
+    6: [(8, 14), (10, 10)],
+    7: [(8, 16), (10, 12)],
+}
+
+
+def bank_pairs(bank):
+    west = 0 if bank >= 4 else 8
+    pairs = [(model.check_at(row, column - west), model.check_at(row + 1, column - west - 1))
+             for row, column in BANK_PAIR_PLACES[bank | 4]]
+    vertices = [model.CHECKS * (model.WINDOW - 1) + check for pair in pairs for check in pair]
+    if {vertex % 8 for vertex in vertices} != {bank} or len({vertex // 64 for vertex in vertices}) != 1:
+        raise ValueError(f"bank_pairs_{bank} leaves its bank or frontier word")
+    stream = Stream(
+        [f"one data error between checks {describe(pairs[0][0])} and {describe(pairs[0][1])}, and one between",
+         f"{describe(pairs[1][0])} and {describe(pairs[1][1])}, in round {model.WINDOW - 1}, the newest round of the "
+         "first window.",
+         f"The four vertices are in vertex bank {bank}, in one quarter of one frontier word. Then a flush."])
+    stream.quiet(model.WINDOW - 1)
+    stream.send_errors(chain(pairs[0]) ^ chain(pairs[1]))
+    stream.exact = True
+    stream.flush()
+    return stream
+
+
 def case_boundary_rows():
     north = [model.check_at(1, 5), model.check_at(2, 6), model.check_at(1, 7)]
     south = [model.check_at(16, 0), model.check_at(15, 1), model.check_at(16, 2)]
@@ -338,6 +367,7 @@ CASES = {
     "link_race": case_link_race,
     "seqerr": case_seqerr,
 }
+CASES.update({f"bank_pairs_{bank}": functools.partial(bank_pairs, bank) for bank in range(8)})
 
 
 # decode and check

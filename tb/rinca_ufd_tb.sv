@@ -1983,6 +1983,7 @@ module rinca_ufd_tb;
   task automatic test_directed();
     string names [$];
     logic [31:0] value;
+    logic [31:0] bank_cycles [2];
     logic [7:0] race_masks [2];
     race_masks = '{8'h03, ENGINE_MASK};
     start_up();
@@ -2048,6 +2049,30 @@ module rinca_ufd_tb;
                      PAIR_PEEL_CYCLES, PAIR_PEEL_BOUND));
     end
     abandon_stream();
+
+    // Clearing bit 2 of every vertex index turns bank_pairs_N into bank_pairs_(N-4), with each vertex at the
+    // same bank index, bitmap word, quarter and place in the order, so both slides must take the same cycles.
+    // Engine 0 alone READs the four vertices of the first check pass in consecutive cycles, one bank each time.
+    for (int bank = 4; bank < 8; bank++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        core_reset();
+        wait_pclk(6);
+        write_register(ADDRESS_CTRL, 32'h0000_0101);
+        clear_case();
+        load_case($sformatf("bank_pairs_%0d", bank - 4 * copy));
+        play_prefix(WINDOW, 60000);
+        read_register(ADDRESS_SLIDE_CYCLES, bank_cycles[copy]);
+        abandon_stream();
+      end
+      if (bank_cycles[0] == bank_cycles[1] && bank_cycles[0][15:0] != 16'd0) begin
+        pass($sformatf("bank_pairs_%0d and bank_pairs_%0d slides in %0d cycles with a %0d-cycle peel", bank, bank - 4,
+                       bank_cycles[0][15:0], bank_cycles[0][31:16]));
+      end else begin
+        fail($sformatf("bank_pairs_%0d slides in %0d cycles with a %0d-cycle peel, bank_pairs_%0d in %0d and %0d", bank,
+                       bank_cycles[0][15:0], bank_cycles[0][31:16], bank - 4, bank_cycles[1][15:0],
+                       bank_cycles[1][31:16]));
+      end
+    end
 
     // unions racing on one root, two engines and then four, each from a core reset
     foreach (race_masks[i]) begin
