@@ -60,7 +60,7 @@ Records:
 * ``r6_graph_stage_trial.rst``: the peel lanes' decode and probe registers and
   the tap limit of the clock tree, tried to global route.
 * ``mutant_survivors.rst``: what each surviving mutant does, and the bench
-  checks that now catch three of them.
+  checks that now catch the three that change the decoder's timing.
 
 CI rehearsal
 ------------

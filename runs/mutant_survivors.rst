@@ -140,3 +140,89 @@ Not done or not checked
 * The bench keeps its twelve runs. The ``pair`` case was added to
   ``test=directed`` and the ``workload`` window to the lone-engine loop of
   ``test=engines``.
+
+Vertex bank 6 not ready after a READ
+------------------------------------
+
+The mutant check of commit bd32920, after the crossbar, engine, ingest and
+graph changes of d94f44c to e220fe3, caught 27 of 30 mutants in the full draw
+and 19 of 20 in the control draw. The survivors of the full draw are the three
+changes shown equivalent above, numbered 4, 9 and 10 in this draw. They were
+not studied again. The control survivor is new:
+
+========= ========================================== ========================================= ====================
+mutant    change                                     effect                                    verdict
+========= ========================================== ========================================= ====================
+93        vertex bank 6: ``op != OP_READ`` stuck at  the bank is not ready in a cycle in which caught by
+(control) 1 in ``op_writes``, in the logic of the    its read stage holds a READ, as after a   ``test=directed``
+          bank's ``ready``                           writing operation, so READs that follow
+                                                     each other closely at that bank wait
+========= ========================================== ========================================= ====================
+
+Every mask stays the same, and the mutant only makes bank 6 slower. It is not
+equivalent in the specification's terms. The *RINCA-UFD slice specification*
+(section Crossbar and find hop) makes a bank not ready only while its read
+stage holds a writing operation, so that a bank serves a read every cycle,
+and the extra cycles reach ``SLIDE_CYCLES``. No existing check fixed a count
+that runs through close READs at one bank. The ``pair`` peel uses banks 3 and
+4 one hop at a time, and the engine checks compare engines that share the
+same banks.
+
+The new check rests on the same section. The crossbar takes a vertex's bank
+from ``v mod 8`` and every bank behaves alike, so a window whose vertices all
+have bit 2 of their index set decodes in exactly the cycles of the window with
+that bit cleared. That copy lies four checks (eight columns) west in the same
+rows, in the bank four below, with the same bank index, frontier word,
+quarter and vertex order. Each ``bank_pairs_N`` case holds two data errors in
+round 33, each between a check of an even row and its SW neighbour eight
+checks on, so that its four vertices lie in bank N and in one quarter of one
+ping word. Engine 0 alone READs them in consecutive cycles in the first check
+pass.
+
+A window with one such pair did not show the mutant (516 cycles with and
+without it, on a copy of the RTL with the change built outside the repository
+with the bench's Verilator options). Its two READs are granted in consecutive
+cycles, and the second is granted before the first reaches the read stage.
+With two pairs the third READ waits.
+
+===================== ======================================================== ============= =============
+run                   check                                                    unmutated     mutant
+===================== ======================================================== ============= =============
+``test=directed``     ``bank_pairs_N`` and ``bank_pairs_(N-4)`` give equal     550 for N = 4 554 against
+                      ``SLIDE_CYCLES``, both halves, for N from 4 to 7,        and 5, 551    551 for N = 6
+                      engine 0 alone after a core reset                        for 6 and 7,  (93)
+                                                                               peel 135
+===================== ======================================================== ============= =============
+
+Results at commit ff6a6f6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================== ================ ================ =================
+bench                          all              control          survivors
+============================== ================ ================ =================
+bd32920, before the new check  27 of 30, 90.0%  19 of 20, 95.0%  4, 9, 10, 93
+ff6a6f6, with the new check    27 of 30, 90.0%  20 of 20, 100%   4, 9, 10
+============================== ================ ================ =================
+
+``signoff run signoff/rinca_ufd.toml --only mutants -j 3`` took 889 s. It
+judged mutant 93 caught by ``test=directed``, whose log holds these lines::
+
+    FAIL  bank_pairs_6 slides in 554 cycles with a 135-cycle peel, bank_pairs_2 in 551 and 135 (cycle 25943)
+    BENCH FAIL
+
+``signoff run signoff/rinca_ufd.toml --only lock,design,bench -j 3`` passed
+with 16 of 16 bench items, the runs taking 66 s in all (``test=directed``
+2.6 s). Its figures include ``slide_cycles`` 20,809, ``pair_peel_cycles``
+114 and ``quiet_slide_cycles`` 308, the values given in the README for the RTL
+of e220fe3.
+
+``signoff run signoff/rinca_ufd.toml --only coverage -j 3`` passed on the
+same sources with 99.816% of lines (2,168 of 2,172) and 99.393% of branches
+(982 of 988).
+
+Not checked
+~~~~~~~~~~~
+
+* Gate-level simulation was not run with the new check.
+* A change that slows banks N and N - 4 alike is not seen by the comparison.
+* The bench's runs still take 66 s, over the 40 s that the sign-off notes.

@@ -36,7 +36,7 @@ routing only.
 | feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (477, 578 and 470 ps of slack) | bench, and target check on run R5 |
 | flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R5 |
 | coverage | 90% of lines and branches | 99.80% and 99.48% (99.815% and 99.37% at a0a6287) | sign-off, run R5 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (27 of 30 and 20 of 20 at commit a0a6287, the three survivors shown equivalent) | sign-off, run R5; sign-off mutants at a0a6287 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (27 of 30 and 20 of 20 at commit ff6a6f6, the three survivors those shown equivalent at a0a6287) | sign-off, run R5; sign-off mutants at ff6a6f6 |
 | equivalence, crossings, structure | pass | pass | sign-off, run R5 |
 | planned size | about 52,000 cells in the statement of work; about 105,000 in the plan, corrected after trial synthesis (below) | 104,669 synthesized cells, 122,365 placed (taps, fill aside) | sign-off, run R5 |
 | utilization at the floorplan | 48% | 48.01%, core 347.22 x 172.80 um, die 351.54 x 177.12 um | target check, run R5 |
