@@ -120,3 +120,11 @@ bench's new checks) finished with exit 0 in 35 minutes 47 seconds, with every
 step passing: mutants 90% and 100% of the control set, the floorplan check
 clean at 48.84%, and placement at setup -54.1 ps (TNS -3.4 ns) and hold
 8.1 ps with ideal clocks.
+A rehearsal of commit 85da57a (the grant path commits d94f44c to e220fe3,
+the own checks' fault entries and the bank pair check) finished with exit 0
+in 26 minutes 13 seconds, without the locked limits beside the clone, so the
+lock was not compared: design, bench (16 of 16, 62 s), coverage and mutants
+(460 s) passed, the early run and the floorplan check passed, and placement
+read setup -7.7 ps (TNS -15.4 ps) and hold 8.3 ps with ideal clocks. The
+floorplan read 48.99% against the 49% at which it stops, so the frozen
+outline has no room left for more logic.
