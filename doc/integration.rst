@@ -25,13 +25,18 @@ and east edges.
 interface                           edge   layers  pins   span (um)
 =================================== ====== ======= ====== =================
 syndrome (``syn_*``)                south  M5, M7   154   24.336 to 50.892
-correction (``cor_*``)              north  M5, M7   299   89.616 to 108.492
+correction (``cor_*``)              north  M5, M7   299   94.620 to 257.100
 feedthrough in (``ft_in_*``)        west   M4, M6   265   64.812 to 83.916
 feedthrough out (``ft_out_*``)      east   M4, M6   265   61.840 to 83.916
 APB, ``pclk`` and ``presetn``       south  M5        84   266.124 to 274.092
 clock, reset and test inputs        south  M5, M7    20   142.092 to 143.724
 scan outputs                        south  M5        16   194.604 to 196.044
 =================================== ====== ======= ====== =================
+
+The correction pins reach 0.084 um into the block on both layers, at an even
+step in bit order. Their span is the floorplan's of trial R10 (commit
+bd32920 with the spread pins), since no LEF abstract has been written since
+the change; the other spans come from run R5's LEF abstract.
 
 The clock, reset and test inputs are ``clk``, ``rst_n``, ``scan_en``,
 ``test_mode`` and ``scan_in[15:0]``, all on M5 but ``rst_n`` and

@@ -740,6 +740,12 @@ buffer). The script places them by query of master and unit name, at
 positions computed from the core and the band. Feedthrough pins sit at the
 band's height on the west and east edges, the correction pins on the north
 edge, and the syndrome, APB, clock, reset and test pins on the south edge.
+The correction pins are spread evenly in bit order (``cor_valid``,
+``cor_ready``, ``cor_round``, then ``cor_flip[0]`` to ``cor_flip[288]``)
+between the two store pairs, 5 um clear of their halos, alternating M5 and M7.
+Left to follow the cells, they packed into 19 um beside store 1, and the
+output registers under them overflowed the horizontal tracks at global route
+(runs R8 and R9). The other pins follow a first placement of the cells.
 
 Signals route on M2 to M7. M8 and M9 carry power only, and the block's supply
 pins are its M9 straps.

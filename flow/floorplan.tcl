@@ -223,7 +223,6 @@ set stores_east_start [expr {$stores_east - $macro_halo}]
 set north_west_end [expr {$north_west + $pair_width + $macro_halo}]
 set edges_end [expr {$edges + $pair_width + $macro_halo}]
 set north_east_end [expr {$north_east + $pair_width + $macro_halo}]
-pin_region top $stores_west_end $stores_east_start cor_*
 pin_region bottom $macro_halo $ring_pins syn_*
 pin_region bottom $north_west_end [expr {$edges - $macro_halo}] clk rst_n scan_en test_mode scan_in*
 pin_region bottom $edges_end [expr {$north_east - $macro_halo}] scan_out*
@@ -266,7 +265,39 @@ foreach bit $ft_bits {
   incr index
 }
 
-# the pins follow a first placement of the cells that leaves them out
+# correction pins
+# left to follow the cells, the 299 pins packed into 19 um beside store 1 (89.6 to 108.5 um in run
+# R5), and the output registers under them overflowed the horizontal tracks at global route; they
+# are spread in bit order over the top edge between the stores, alternating m5 and m7
+proc nearest_column {layer target} {
+  set best ""
+  foreach x [[$::block findTrackGrid [$::tech findLayer $layer]] getGridX] {
+    if {$best eq "" || abs($x - $target) < abs($best - $target)} {
+      set best $x
+    }
+  }
+  return $best
+}
+set cor_pins [list cor_valid cor_ready]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend cor_pins "cor_round\[$bit\]"
+}
+for {set bit 0} {$bit < 289} {incr bit} {
+  lappend cor_pins "cor_flip\[$bit\]"
+}
+set cor_west [expr {$core_margin + $stores_west_end + $cor_pin_inset}]
+set cor_step [expr {($stores_east_start - $stores_west_end - 2 * $cor_pin_inset) / ([llength $cor_pins] - 1)}]
+set index 0
+foreach name $cor_pins {
+  set layer [lindex $pin_layers_vertical [expr {$index % 2}]]
+  set x [nearest_column $layer [expr {round(($cor_west + $index * $cor_step) * $dbu)}]]
+  set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+  place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] $die_height] \
+    -pin_size [list $width $ft_pin_length] -force_to_die_boundary
+  incr index
+}
+
+# the other pins follow a first placement of the cells that leaves them out
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 

@@ -72,6 +72,8 @@ set pin_layers_horizontal {M4 M6}
 set ft_pin_step 0.192
 set ft_pin_length 0.084
 set pin_layers_vertical {M5 M7}
+# the correction pins keep this far from the stores' halos
+set cor_pin_inset 5.0
 set pin_edges {
   ft_in_*   left
   ft_out_*  right
