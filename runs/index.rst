@@ -17,6 +17,9 @@ R5  569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0
 R6  3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923 30,502
 R7  04f2131   global route, trial          -134.8   -1.3     -22.7    0        not run  not run not run
 R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run not run
+R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run 32,787
+R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run 32,806
+R10 3bd3425   global route, trial          +0.1     0.0      9.0      0        not run  not run not read
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -32,6 +35,12 @@ the design area at placement. R7 and R7b are trials of the closure flow
 changes on the RTL of 04f2131, with files of its clone changed between stages; its
 figures are the flow's own after repair at global route, and its cell count
 and area were not taken (``r7_flow_trial.rst``).
+R8 was a ``make signoff`` stopped in global routing's overflow iterations: its
+figures are the flow's after repair at the clock tree, and its area the
+design area there. R9 and R10 are trials at 4 threads: R9's figures are
+global route's before repair, where it was stopped, and its area the design
+area after the tree's repair; R10's are the flow's own after repair at global
+route (``r8_global_route_overflow.rst``).
 
 Records:
 
@@ -40,6 +49,10 @@ Records:
   run on R5's products.
 * ``r7_flow_trial.rst``: the closure flow changes to global route, the
   clock tree's spread and the clock nets on M4.
+* ``r8_clock_tap_trials.rst``: tap buffers and smaller gate clones in the
+  clock tree, none kept.
+* ``r8_global_route_overflow.rst``: the overflow at global route under the
+  packed correction pins, and the spread pins.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.
@@ -128,3 +141,8 @@ lock was not compared: design, bench (16 of 16, 62 s), coverage and mutants
 read setup -7.7 ps (TNS -15.4 ps) and hold 8.3 ps with ideal clocks. The
 floorplan read 48.99% against the 49% at which it stops, so the frozen
 outline has no room left for more logic.
+A rehearsal of commit 3bd3425 (the correction pins spread along the top
+edge), with the locked limits beside the clone, finished with exit 0 in 23
+minutes 59 seconds: lock, design, bench, coverage and mutants passed, the
+early run and the floorplan check passed at 48.99%, and placement read setup
++0.7 ps and hold 8.5 ps with ideal clocks at 8 threads.

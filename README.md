@@ -21,8 +21,10 @@ setup figure moved by more than 2% from R4's record because the detailed
 router did not repeat itself. Hold, DRC, LVS, routing and IR drop pass. Every
 miss stands in `signoff/pending` with its figure. The table below gives R5's
 figures; the work since R5 (RTL changes after the freeze, below, and the flow
-changes tried in R7, `runs/r7_flow_trial.rst`) has been through global
-routing only.
+changes tried in R7 to R10, `runs/`) has been through global routing only.
+The latest trial, R10 at commit 3bd3425, reads setup +0.1 ps and hold
+9.0 ps after repair at global route, with no overflow, once the
+correction pins were spread along the top edge (`runs/r8_global_route_overflow.rst`).
 
 ## Targets and results
 
@@ -109,10 +111,14 @@ Changes since the freeze:
 | e220fe3 | the context's late address source selects last among early values | as above |
 
 Placed with ideal clocks at SS, commit e220fe3 has a setup WNS of -4.6 ps and a
-TNS of -12.5 ps against -54.1 ps and -3,369.3 ps at a0a6287, and 13,748.2 um2
-of standard cells at the floorplan, 48.98% of the frozen core. Its bench slide
-takes 20,809 cycles against 20,796 at a0a6287, and the quiet flush slide stays
-at 308. None of these five commits has been taken past placement.
+TNS of -12.5 ps against -54.1 ps and -3,369.3 ps at a0a6287 (CI rehearsal of
+85da57a at 8 threads: -7.7 ps and -15.4 ps), and 13,748.2 um2 of standard
+cells at the floorplan, 48.98% of the frozen core, so the outline has no room
+left below the 49% at which the floorplan stops. Its bench slide takes 20,809
+cycles against 20,796 at a0a6287: 12 of the 13 cycles are in the load phase
+(431 against 419), where the ingest's skid register was expected to change
+nothing, and the cause has not been traced. The quiet flush slide stays at
+308.
 
 Each keeps every flip mask. The bench's slide takes 20,796 cycles at b1cd528
 (23,718 at the freeze). The standard cells take 13,620 um2 at b1cd528 (13,159
