@@ -19,7 +19,7 @@ R7  04f2131   global route, trial          -134.8   -1.3     -22.7    0        n
 R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run not run
 R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run 32,787
 R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run 32,806
-R10 3bd3425   global route, trial          +0.1     0.0      9.0      0        not run  not run not read
+R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run not read
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -40,7 +40,8 @@ figures are the flow's after repair at the clock tree, and its area the
 design area there. R9 and R10 are trials at 4 threads: R9's figures are
 global route's before repair, where it was stopped, and its area the design
 area after the tree's repair; R10's are the flow's own after repair at global
-route (``r8_global_route_overflow.rst``).
+route, and its DRC figure the detailed router's markers; R10 was not
+extracted (``r8_global_route_overflow.rst``).
 
 Records:
 

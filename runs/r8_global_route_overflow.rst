@@ -80,8 +80,13 @@ runs from engine 0's ``context_state`` into the frontier's ``rest`` word
 (about 1,010 ps of data, launched at 381 ps and captured at 430 ps).
 
 This meets timing at global route, but with no margin for the detailed
-route. A detailed route of R10 was started at the end of the working day to
-measure its violations and time (below).
+route. A detailed route of R10 was then run at 12 threads to measure its
+violations, time and memory. The router's violations went 46,865, 7,455,
+4,673, 153, 4, 1, 1 and 0 over its iterations, in 55 minutes 40 seconds of
+routing and 3,889 s for the stage, with a peak of 47.8 GB in the router
+(48.9 GB for the stage by GNU time), so about 11 GB went to swap on this
+48 GB machine. Extraction, the ECO and sign-off timing of the routed database
+were not run, so its routed slack is not known.
 
 ================================ ========= ========= =========
 figure                           R7b       R9        R10

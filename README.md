@@ -24,7 +24,9 @@ figures; the work since R5 (RTL changes after the freeze, below, and the flow
 changes tried in R7 to R10, `runs/`) has been through global routing only.
 The latest trial, R10 at commit 3bd3425, reads setup +0.1 ps and hold
 9.0 ps after repair at global route, with no overflow, once the
-correction pins were spread along the top edge (`runs/r8_global_route_overflow.rst`).
+correction pins were spread along the top edge, and its detailed route ended
+with no router violations; it was not extracted or timed after routing
+(`runs/r8_global_route_overflow.rst`).
 
 ## Targets and results
 
