@@ -6,7 +6,19 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 set_dont_use $dont_use
-global_route -verbose -congestion_report_file [file normalize $build/route_detail_congestion.rpt]
+# the guides are the ones that the global route stage repaired against, stored in its database.
+# a fresh global_route here gave every net new guides: on trial R10 it took the worst setup path
+# from +30.3 ps on the stored guides to -83.2 ps, and detailed routing then read -92.7 ps
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 &&
+      [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "$unguided nets have no global route guides in route_global.odb"
+}
 write_guides $build/route.guide
 
 # antennas
