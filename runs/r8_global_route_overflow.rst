@@ -104,3 +104,46 @@ setup after route repair (ps)    -79.6     not run   +0.1
 hold after route repair (ps)     -10.2     not run   +9.0
 global route stage time (s)      3,125     stopped   1,287
 ================================ ========= ========= =========
+
+R10 extracted, and the guides of the detailed route
+---------------------------------------------------
+
+R10's routed database was then extracted (``flow/extract.tcl``, 140 s,
+2.4 GB) and timed at SS and FF with the flow's constraints. Setup read
+-92.7 ps (TNS -1.44 ns, 86 of the 100 worst endpoints failing) and hold
+-6.7 ps; 221 pins broke the 320 ps slew limit, worst 490 ps. The worst paths
+run from engine 0's ``req_op`` into the crossbar's ``req_addr`` and from the
+peeler's ``lend_lane`` into the lanes' ``graph_place``; on both, a small cell
+drives a long wire (an AO221x2 with 230 ps and an AND3x1 with 149 ps and a
+336 ps slew). The project's target check on the routed database and its
+parasitics read register skew 117.0 ps at SS (flops from 308.5 to 425.5 ps;
+75.9 ps at FF) and hop stage 4 to 5 at -11.9 ps.
+
+The cause of the 93 ps between global route and the routed database was
+found in ``flow/route_detail.tcl``: it ran ``global_route`` again on the
+saved database before detailed routing, which replaced every net's stored
+guides, the ones that the global route stage had repaired against, with a
+new route. Timed on R10's database with parasitics from each set of guides:
+
+======================================== ============ ============ ==========
+figure (SS, ps)                          stored       new global   routed and
+                                         guides       route        extracted
+======================================== ============ ============ ==========
+worst setup slack                        +0.1         -83.2        -92.7
+``req_addr[92]`` (the routed worst path) +30.3        -83.2        -92.7
+``graph_place[78]`` of lane 0            +84.4        -78.1        -88.6
+======================================== ============ ============ ==========
+
+Over the 86 failing endpoints of the routed database, the new global route's
+estimate and the routed slack differed by 1.0 ps on average, though single
+endpoints read up to 36 ps worse once routed; the estimate from global
+routes follows extraction when its routes are the ones that are built. Commit 7c2c82b routes on the stored guides and stops if a net
+has none; that guard failed as it should on a copy of R10's database with the
+guides of one net (``_001000_``) removed (``1 nets have no global route
+guides``, exit 1).
+
+A trial ECO on R10's routed database, with only the 8,426 nets of the 12,632
+changed cells and nets routed again in place of every wire, reached the
+router's first iteration after 20 minutes and grew past 38 GB at 4 threads;
+a memory guard stopped it there, before run R12's detailed route. The ECO
+keeps its full route.
