@@ -81,3 +81,32 @@ The gate's own subtree is what needs the early taps. The committed script
 stays as it was. What remains open is a tree that gives each gate its tap by
 construction (a branch of the register tree built to the gate's arrival),
 rather than hanging gates on a tree balanced without them.
+
+The register tree before and after the hung loads (R10)
+-------------------------------------------------------
+
+To see how much of the spread the tree builder leaves and how much the
+hanging adds, the tree stage was run on R10's placed database (commit
+3bd3425, 4 threads) up to ``clock_tree_synthesis`` and stopped there, and
+the arrival at the input of each of the 1,168 leaf buffers of the register
+tree was read with placement parasitics at SS. The same figure was read on
+R10's tree database (after the script's delay-chain removal and the hung
+gates and SRAMs) and on its routed database with extracted parasitics:
+
+================================== ======= ======= ======= ======= =======
+leaf buffer input (ps, SS)         min     5th %   median  95th %  max
+================================== ======= ======= ======= ======= =======
+after the tree builder alone       427.0   434.1   441.5   448.4   451.0
+tree database, hung loads          306.0   313.4   337.1   375.7   396.0
+routed and extracted               278.9   289.4   313.9   337.8   352.0
+================================== ======= ======= ======= ======= =======
+
+The tree builder balances the register tree's leaves within 24 ps (the
+delay chain that it put ahead of the tree accounts for the later times);
+the spread grows to 90 ps once the gates and SRAMs hang on its nets, and
+73 ps remain after routing. On R10's routed database the free flops span
+308.5 to 398.5 ps, so the register skew of 117.0 ps at SS is set first by the
+loads that the hanging puts on the tree's inner nets, and then by gates on
+leaf-level taps (up to 74 ps after the free flops' mean). A tree that keeps
+the builder's balance needs the gates off the inner nets, or the builder to
+see them as loads before it balances.
