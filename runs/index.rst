@@ -20,6 +20,8 @@ R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        n
 R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run 32,787
 R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run 32,806
 R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run not read
+R11 0047644   placement, stopped           not read not read not read not run  not run  not run not run
+R12 7c2c82b   detailed route, extracted    -19.3    -0.1     -1.0     0        0 router not read not read
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -41,7 +43,10 @@ design area there. R9 and R10 are trials at 4 threads: R9's figures are
 global route's before repair, where it was stopped, and its area the design
 area after the tree's repair; R10's are the flow's own after repair at global
 route, and its DRC figure the detailed router's markers; R10 was not
-extracted (``r8_global_route_overflow.rst``).
+extracted (``r8_global_route_overflow.rst``). R11 was a ``make signoff`` of
+0047644 stopped in placement once the cause of R10's routed miss was found.
+R12's figures are the flow's own after detailed routing, extracted, with
+the flow's constraints (``r12_stored_guides.rst``).
 
 Records:
 
@@ -54,6 +59,8 @@ Records:
   clock tree, none kept.
 * ``r8_global_route_overflow.rst``: the overflow at global route under the
   packed correction pins, and the spread pins.
+* ``r12_stored_guides.rst``: detailed routing on the guides that global
+  routing repaired against.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.

@@ -21,12 +21,13 @@ setup figure moved by more than 2% from R4's record because the detailed
 router did not repeat itself. Hold, DRC, LVS, routing and IR drop pass. Every
 miss stands in `signoff/pending` with its figure. The table below gives R5's
 figures; the work since R5 (RTL changes after the freeze, below, and the flow
-changes tried in R7 to R10, `runs/`) has been through global routing only.
-The latest trial, R10 at commit 3bd3425, reads setup +0.1 ps and hold
-9.0 ps after repair at global route, with no overflow, once the
-correction pins were spread along the top edge, and its detailed route ended
-with no router violations; it was not extracted or timed after routing
-(`runs/r8_global_route_overflow.rst`).
+changes tried in R7 to R12, `runs/`) has not yet been through a full sign-off
+run. Run R12, a `make signoff` of commit 7c2c82b, routes on the guides that
+the global route stage repaired against: extracted after detailed routing it
+reads setup -19.3 ps (TNS -0.10 ns) and hold -1.0 ps, with 33 pins over the
+slew limit and register skew of 100.5 ps at SS, against -92.7 ps, 221 pins and
+117.0 ps for R10, whose detailed route ran on a second global route
+(`runs/r12_stored_guides.rst`).
 
 ## Targets and results
 
