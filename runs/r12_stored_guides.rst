@@ -48,3 +48,65 @@ from the peeler's ``lend_lane`` (-19.3 ps), then the frontier's carry and
 buffer words and engine 1's lookup (-6 ps or less). Register skew is the
 project's target check on the routed database with its parasitics (flops from
 310.3 to 410.9 ps at SS, 87.0 ps at FF).
+
+ECO
+---
+
+The ECO read R12's routed database with its extracted parasitics at SS and
+FF, buffered 9 nets for slew, resized 15 cells (3 of them to another
+threshold voltage) and added 3,826 hold buffers against its 16 ps margin,
+then routed every wire again: 49,316, 7,814, 5,385 and then 194, 86 and 0
+violations, 6,279 s for the stage with a peak of 49.0 GB by GNU time (8
+threads). Its database was extracted and timed with the flow's
+constraints and the project's target check outside the run, while the run
+went on to the final stage:
+
+============================== ========== ==========
+figure at SS (hold at FF)      routed     after ECO
+============================== ========== ==========
+setup worst slack (ps)         -19.3      -7.8
+setup TNS (ns)                 -0.10      -0.03
+failing endpoints              17         9
+hold worst slack (ps)          -1.0       +11.7
+pins over 320 ps slew          33         1 (338 ps)
+register skew at SS (ps)       100.5      99.8
+register skew at FF (ps)       87.0       87.6
+hop stage 4 to 5 slack (ps)    -1.9       -0.3
+============================== ========== ==========
+
+The nine failing endpoints are in peel lane 2's visit queue (``visit_read``,
+-7.8 ps), the crossbar's ``req_addr[92]`` (-6.3 ps), lane 1's edge and count
+registers, and three engine registers (-2.7 ps or less).
+
+Not run
+-------
+
+The final stage, GDS, views, bus plan, ``signoff run`` and the project's own
+checks of R12 had not finished when this record was written, so there is no
+sign-off verdict, port skew, IR drop, DRC or LVS figure for R12. The figures
+above are the flow's own static timing and the target check, not sign-off's.
+
+Stage times
+-----------
+
+=============== ========= =========
+stage           time (s)  peak (GB)
+=============== ========= =========
+synthesis       178       0.9
+floorplan       71        1.1
+scan            14        0.9
+power grid      13        0.9
+global place    355       2.0
+stitch          22        0.9
+detailed place  230       3.1
+clock tree      379       4.2
+tree repair     3,181     4.5
+global route    1,387     4.3
+detailed route  5,170     49.0
+extraction      141       2.4
+ECO             6,279     49.0
+=============== ========= =========
+
+Both routes ran beside a clock tree trial at 4 threads and swapped near their
+peaks. The first detailed route's stopped attempt (20 minutes) is not in the
+table.
