@@ -21,7 +21,7 @@ R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read n
 R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run 32,806
 R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run not read
 R11 0047644   placement, stopped           not read not read not read not run  not run  not run not run
-R12 7c2c82b   detailed route, extracted    -19.3    -0.1     -1.0     0        0 router not read not read
+R12 7c2c82b   ECO, extracted, no sign-off  -7.8     -0.0     11.7     0        0 router not read not read
 === ========= ============================ ======== ======== ======== ======== ======== ======= ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -45,8 +45,8 @@ area after the tree's repair; R10's are the flow's own after repair at global
 route, and its DRC figure the detailed router's markers; R10 was not
 extracted (``r8_global_route_overflow.rst``). R11 was a ``make signoff`` of
 0047644 stopped in placement once the cause of R10's routed miss was found.
-R12's figures are the flow's own after detailed routing, extracted, with
-the flow's constraints (``r12_stored_guides.rst``).
+R12's figures are the flow's own after the ECO, extracted, with the flow's
+constraints (TNS -0.03 ns); its sign-off had not run (``r12_stored_guides.rst``).
 
 Records:
 

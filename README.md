@@ -26,7 +26,11 @@ run. Run R12, a `make signoff` of commit 7c2c82b, routes on the guides that
 the global route stage repaired against: extracted after detailed routing it
 reads setup -19.3 ps (TNS -0.10 ns) and hold -1.0 ps, with 33 pins over the
 slew limit and register skew of 100.5 ps at SS, against -92.7 ps, 221 pins and
-117.0 ps for R10, whose detailed route ran on a second global route
+117.0 ps for R10, whose detailed route ran on a second global route. After
+R12's ECO the flow's own timing reads setup -7.8 ps (9 endpoints), hold
+11.7 ps, one pin at 338 ps of slew, register skew 99.8 ps at SS and hop
+stage 4 to 5 at -0.3 ps. R12's final stage and sign-off had not finished when
+these figures were committed, so they are not sign-off's
 (`runs/r12_stored_guides.rst`).
 
 ## Targets and results
