@@ -110,3 +110,33 @@ loads that the hanging puts on the tree's inner nets, and then by gates on
 leaf-level taps (up to 74 ps after the free flops' mean). A tree that keeps
 the builder's balance needs the gates off the inner nets, or the builder to
 see them as loads before it balances.
+
+Gates on chains of their own (trial on R10's placement)
+--------------------------------------------------------
+
+A trial of the tree stage on R10's placed database (4 threads, not
+committed) kept the tree builder's register tree as built and gave every
+clock gate and SRAM a chain of BUFx4 clock buffers whose first buffer sits
+at the driver of the latest register tree net that reaches it in time, so
+that each chain loads the register tree with one buffer input. The engines'
+context gates, whose own subtrees take 160 to 167 ps, start at the clock
+port, and the register tree then sits behind three BUFx12f. Chain lengths
+were set in passes from the measured arrivals until each gate's flops' mean
+lay within half a buffer delay of the free flops' mean. Figures at the tree,
+SS, placement parasitics, from the trial's own measuring script:
+
+======================================= ================ ==============
+figure                                  committed script chains
+======================================= ================ ==============
+free flops, min to max (ps)             336.5 to 441.8   439.1 to 476.7
+gate error, min / median / max (ps)     -17.9/+16.9/+79.8 -15.2/-2.9/+14.5
+register skew, all clk flops (ps)       117.2            65.5
+SRAM clock pins against the mean (ps)   -16.8 to +47.5   -37.3 to -1.4
+clock buffers added                     none             586 + 3
+======================================= ================ ==============
+
+The register skew is set by the spread inside the largest gates' own
+subtrees (engine 2's clone alone spans 466 to 503 ps), which balancing on a
+gate's mean cannot remove. Insertion grew by 89 ps. The tree's repair,
+routing and extraction were not run on it, so its hold buffers, setup and
+routed skew are not known, and clock pin slew was not checked.
