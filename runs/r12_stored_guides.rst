@@ -102,7 +102,7 @@ detailed place  230       3.1
 clock tree      379       4.2
 tree repair     3,181     4.5
 global route    1,387     4.3
-detailed route  5,170     49.0
+detailed route  5,170     48.9
 extraction      141       2.4
 ECO             6,279     49.0
 =============== ========= =========
