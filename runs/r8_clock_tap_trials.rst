@@ -135,8 +135,14 @@ SRAM clock pins against the mean (ps)   -16.8 to +47.5   -37.3 to -1.4
 clock buffers added                     none             586 + 3
 ======================================= ================ ==============
 
-The register skew is set by the spread inside the largest gates' own
-subtrees (engine 2's clone alone spans 466 to 503 ps), which balancing on a
+The project's target check, given a SPEF written from the placement
+estimates, read the same 117.2 and 65.5 ps at SS, and 77.8 against 85.6 ps
+at FF. The port registers' worst offset from the mean fell from +46.1 to
++29.0 ps. 63 of the 117 gate chains start at the clock port (the engines'
+context gates and 57 peeler gates whose nearer taps were full), so those
+gates share no clock path with the register tree and their paths to free
+flops get no reconvergence credit. The register skew is set by the spread
+inside the largest gates' own subtrees (engine 2's clone alone spans 466 to 503 ps), which balancing on a
 gate's mean cannot remove. Insertion grew by 89 ps. The tree's repair,
 routing and extraction were not run on it, so its hold buffers, setup and
 routed skew are not known, and clock pin slew was not checked.
