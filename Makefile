@@ -36,15 +36,15 @@ model-faults: murphi-faults
 vectors:
 	python3 model/gen_vectors.py
 
-# the full sign-off run and the project's own checks; a miss of an own check passes only where
-# signoff/pending lists its key
+# the project's own checks and the full sign-off run; a miss of an own check passes only where
+# signoff/pending lists its key. the own checks run first, because sign-off's [[fault]] entries plant
+# their faults in the gate netlist and the target report that these checks write
 OWN_CHECKS = scan-shift four-state targets
 # --record after a change that moves the main figures, then commit runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds views $(BUILD)/bus_plan.rst
 	@status=0; \
-	$(STAGE_TIME) signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
 	  if $(MAKE) --no-print-directory $$check; then \
@@ -57,4 +57,5 @@ signoff: $(BUILD)/final.gds views $(BUILD)/bus_plan.rst
 	    echo "own check $$check: miss, not listed"; status=1; \
 	  fi; \
 	done; \
+	$(STAGE_TIME) signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	exit $$status
