@@ -274,8 +274,10 @@ driving cell on any port. A driver on the clock port would add its delay to
 every arc, and one on a data port would be counted again by the top's own
 driver. The SDC files keep the drivers, and name as reference pin the
 register nearest the mean clock arrival at every corner. ``make
-views-commit`` copies the LEF, both Liberty files, both SDC files and the
-netlist into ``views/``, where sign-off compares them with each new build.
+views-commit`` copies the LEF, both Liberty files and both SDC files into
+``views/``, where sign-off compares them with each new build. The netlist,
+GDS and SPEF are not kept in the repository. They are build products, and
+the release record gives their sizes and checksums.
 
 Not modelled
 ------------

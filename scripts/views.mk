@@ -1,13 +1,12 @@
 .PHONY: views-commit lef-check liberty-check
 
-VIEW_FILES = $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).v
+VIEW_FILES = $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 LIBERTY_CHECK = $(BUILD)/liberty_check
 
-# the views go in as built, head line and all, so that sign-off finds them equal to the next build;
-# the netlist is committed only while it stays under 20 MB
+# the views go in as built, head line and all, so that sign-off finds them equal to the next build.
+# the netlist is not committed (the repository holds no netlists); like the gds and spef it stays a
+# build product, with its checksum and size in the release record
 views-commit: $(BUILD)/views/done
-	@size=$$(stat -c %s $(BUILD)/views/$(DESIGN).v); \
-	if [ $$size -gt 20000000 ]; then echo "views-commit: the netlist has $$size bytes, over 20 MB"; exit 1; fi
 	mkdir -p views
 	cp $(addprefix $(BUILD)/views/,$(VIEW_FILES)) views/
 

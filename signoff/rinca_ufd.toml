@@ -90,6 +90,27 @@ reason = "grow_cap needs 64 growth rounds, but every check lies at most eight ed
 
 # own checks on damaged copies of the built files
 # -o keeps make from remaking the damaged file, and so the flow stages before it, in the copy
+# hand-off views, committed by make views-commit from the run that the README reports
+[[rebuilt]]
+committed = "views/rinca_ufd.lef"
+built = "build/rinca_ufd/views/rinca_ufd.lef"
+
+[[rebuilt]]
+committed = "views/rinca_ufd_ss.lib"
+built = "build/rinca_ufd/views/rinca_ufd_ss.lib"
+
+[[rebuilt]]
+committed = "views/rinca_ufd_ff.lib"
+built = "build/rinca_ufd/views/rinca_ufd_ff.lib"
+
+[[rebuilt]]
+committed = "views/rinca_ufd_func.sdc"
+built = "build/rinca_ufd/views/rinca_ufd_func.sdc"
+
+[[rebuilt]]
+committed = "views/rinca_ufd_shift.sdc"
+built = "build/rinca_ufd/views/rinca_ufd_shift.sdc"
+
 [[fault]]
 name = "floorplan_ring_turned"
 build = "openroad -no_init -threads 1 -exit tests/faults/turn_macro.tcl"

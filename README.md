@@ -171,7 +171,7 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 | `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and, where the repair changed anything, a second detailed route of every net on the updated guides (`eco.odb`), from which `final.odb` is written |
 | `make bus-plan RUN_NAME=...` | the bus plan of the feedthrough, the syndrome and correction buses and the crossbar to each bank, with the stage tables of the hop and the feedthrough, from the final database and its SPEF, written to `doc/bus_plan.rst` with the run named at its head (`make signoff` writes the same plan into the build) |
 | `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own, from constraints without port drivers), netlist, SPEF and the SDC of both modes |
-| `make views-commit` | copies the text views (LEF, both Liberty files, both SDC files, netlist) into `views/` as built |
+| `make views-commit` | copies the text views (LEF, both Liberty files, both SDC files) into `views/` as built; the netlist, GDS and SPEF stay build products |
 | `make lef-check` | holds the LEF abstract against the GDS: outline, every pin's layer and shape, supply pins on M9, obstructions |
 | `make liberty-check` | reads each Liberty view back into a one-instance top at the port budgets and compares its port figures with the block's own timing at that corner |
 | `make unit-cells` | a synthesis that keeps the hierarchy, and the cells and area of each unit (`build/rinca_ufd/unit_cells.txt`) |
