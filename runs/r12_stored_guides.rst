@@ -78,13 +78,92 @@ The nine failing endpoints are in peel lane 2's visit queue (``visit_read``,
 -7.8 ps), the crossbar's ``req_addr[92]`` (-6.3 ps), lane 1's edge and count
 registers, and three engine registers (-2.7 ps or less).
 
+Sign-off
+--------
+
+The final stage, the GDS, the views and the bus plan of R12 finished, and
+``signoff run`` read the final database (signoff 1.6d). Its verdict was
+SIGNOFF FAIL:
+
+=================== ======================================================
+result              checks
+=================== ======================================================
+pass                lock, size, placement, structure, grid, design, bench,
+                    equiv, crossings, coverage, lvs, parasitics, corners,
+                    macros, gatesim, power, constrained, exceptions, sdc,
+                    ir, routing, drc, mutants
+open (listed)       slack, electrical, goals
+fail                rtl, clocks, faults, record
+=================== ======================================================
+
+The open items are those of the flow's own figures above: setup -7.8 ps at
+SS over 9 endpoints (TNS -0.031 ns, worst from the crossbar's
+``req_addr[112]`` into lane 2's ``visit_read[2]``), one pin at 337.9 ps of
+slew, and the bench slide of 20,809 cycles.
+
+``clocks`` failed on clock-pin slew at TT: 84 of 16,699 register clock pins
+were over the kit's 60 ps, the worst 275.9 ps at ``cor_flip[3]``. The tree
+builder's leaf buffer ``clkbuf_3_7_0_u_output.output_clock`` at (108, 140) um
+drove correction flops at x 36 to 50 um and y 160 to 175 um, a wire of
+92.8 ps. The script cloned the output clock gate along the longer side of
+its flops only, so one part still spanned the die's height. Port skew was
+57.9 ps at TT and 63.6 ps at FF against 55.6 ps, again at ``cor_flip``, which
+the pending row lists.
+
+``faults`` failed because each of the four ``[[fault]]`` entries ran its own
+check with ``-o`` before ``make signoff`` had built the final netlist
+simulation and the target report, so every command failed without its fault
+too. Commit 64a67fc runs the own checks ahead of ``signoff run``. That order
+has not yet been seen through a complete sign-off run.
+
+``record`` failed because ``runs/signoff.csv`` still holds run R4's figures,
+eleven of the figures that sign-off now records are missing from it, and the
+rest moved by more than 2%. The file is to be written from the run that is
+signed off.
+
+``rtl`` failed: 7,694 of 16,764 registers differ, 6,185 RTL registers are
+unmatched, and 157 RTL and 81 netlist registers have no partner (among them
+``u_peeler.u_dispatch.state``, the lanes' ``staged_count`` and
+``vertex_pending``, ``u_ingest.group_current`` and ``load_state``, and the
+frontier's ``slot_valid``). The SRAM input ``u_ingest.u_ring.u_macro/ce_in``
+differs too. The same check passes on R5's final database (commit 569196f)
+under the same signoff version. With R12's clock gate clones merged back into
+their gates the failure was the same, so the layout is not its cause, and
+neither the state encoding nor the synthesis script changed between the two
+commits. The cause therefore lies in the RTL commits after the freeze. It is
+not listed in the pending file, since its cause is not known.
+
+A second ``make signoff`` in the same clone, with the own checks first,
+passed scan-shift (16 chains, fifteen of 1,109 or 1,110 flops and one of 62)
+and four-state, and the target check failed only on its two listed rows
+(register skew 99.8 ps at SS, hop stage 4 to 5 at -0.3 ps). Of sign-off's
+checks, lock, size, placement, structure, grid, bench, design, equiv,
+crossings, coverage, lvs, parasitics, corners and power had passed, and slack
+and electrical were open as before, when the machine was replaced and the
+run and its build were lost. That run has no verdict.
+
+Interference during the first run
+---------------------------------
+
+While the first sign-off run was going, ``make liberty-check THREADS=4`` was
+started in R12's clone. Since the thread count is part of every stage's
+input checksum, it rebuilt synthesis through ``cts.odb`` at 4 threads and
+replaced ``synth.v`` with a different file. Sign-off's equivalence check had
+already read the original netlist, but its gate-level simulation ran on the
+4-thread netlist. The final database, GDS and SPEF were not touched. The
+original files of synthesis through placement were restored from a copy
+with the same checksums, but R12's own ``clock_tree.odb`` and ``cts.odb`` were
+lost. The first run is therefore not a clean run, and its gatesim pass is not
+a pass of R12's netlist. A flow target must never run at another thread
+count in a run's folder while that run goes on.
+
 Not run
 -------
 
-The final stage, GDS, views, bus plan, ``signoff run`` and the project's own
-checks of R12 had not finished when this record was written, so there is no
-sign-off verdict, port skew, IR drop, DRC or LVS figure for R12. The figures
-above are the flow's own static timing and the target check, not sign-off's.
+The Liberty read-back (``make liberty-check``) of R12's views was stopped and
+has no result. The LEF comparison of R12's views passed. R12's bus plan was
+built but is not committed, since the run was not signed off and its build
+is lost. ``runs/signoff.csv`` was not written from R12.
 
 Stage times
 -----------

@@ -21,17 +21,22 @@ setup figure moved by more than 2% from R4's record because the detailed
 router did not repeat itself. Hold, DRC, LVS, routing and IR drop pass. Every
 miss stands in `signoff/pending` with its figure. The table below gives R5's
 figures; the work since R5 (RTL changes after the freeze, below, and the flow
-changes tried in R7 to R12, `runs/`) has not yet been through a full sign-off
-run. Run R12, a `make signoff` of commit 7c2c82b, routes on the guides that
+changes tried in R7 to R12, `runs/`) has been through one sign-off run, R12,
+which was not clean (below). Run R12, a `make signoff` of commit 7c2c82b, routes on the guides that
 the global route stage repaired against: extracted after detailed routing it
 reads setup -19.3 ps (TNS -0.10 ns) and hold -1.0 ps, with 33 pins over the
 slew limit and register skew of 100.5 ps at SS, against -92.7 ps, 221 pins and
 117.0 ps for R10, whose detailed route ran on a second global route. After
 R12's ECO the flow's own timing reads setup -7.8 ps (9 endpoints), hold
 11.7 ps, one pin at 338 ps of slew, register skew 99.8 ps at SS and hop
-stage 4 to 5 at -0.3 ps. R12's final stage and sign-off had not finished when
-these figures were committed, so they are not sign-off's
-(`runs/r12_stored_guides.rst`).
+stage 4 to 5 at -0.3 ps. R12's sign-off ended in SIGNOFF FAIL: the listed
+setup, slew and slide-time misses stood, and four checks failed. Clock-pin
+slew at TT reached 275.9 ps against 60 ps at the correction registers, whose
+output clock gate still had one clone across the die's height. The `rtl`
+check found the final netlist unmatched to the RTL, where R5's passed, which
+points at the RTL commits after the freeze. The fault entries ran before
+their inputs were built (fixed by the order in `make signoff`), and the run
+record was not written again (`runs/r12_stored_guides.rst`, "Sign-off").
 
 ## Targets and results
 
