@@ -753,41 +753,55 @@ pins are its M9 straps.
 Clock tree
 ----------
 
-The ``clk`` tree is one H-tree of ``BUFx12f`` buffers, with ``BUFx8`` at the
-leaves, over every flop that no clock gate drives. It is rooted at a
-``BUFx12f`` beside the ``clk`` pin and has eight levels down to about 1,000
-leaf nets of 4 to 12 flops each. Its wires are estimated on M5 (19 ohm/um)
+The ``clk`` register tree is one H-tree of ``BUFx12f`` buffers, with ``BUFx8``
+at the leaves, over every flop that no clock gate drives. It is rooted at a
+``BUFx12f`` in the middle of the core and has eight levels down to about
+1,100 leaf nets of 4 to 16 flops each. Its wires are estimated on M5 (19 ohm/um)
 and routed on M5 to M7 only, so that the route matches the estimate.
 
-Each of the 104 clock gates hangs on the net of that tree whose arrival, plus
-the delay of the gate's own subtree, puts the gate's flops at the mean
-arrival of the other flops, with 0.6 ps charged for each micron between the
-net's driver and the gate. A net takes at most six gates and SRAMs. A gate
-whose flops span more than 80 um is first cloned, a clone for each 80 um
-along the longer side, so that each stretch gets a subtree and a tap of its
-own. The gate's enable then has one period less the gate's lead, about
-150 ps, which makes the enable paths of the peel lanes and engines the
-tightest of the gated logic. The tree builder's own gate tree balanced these
-branches from its estimates and left the gated flops up to 350 ps ahead of the
-others, so the flow places the gates itself (``flow/cts.tcl``).
+The register tree and the gated branches are built apart, so that no gate or
+SRAM loads the tree's inner nets after the builder has balanced them. Before
+the tree is built, the flops of each clock gate are split in halves across
+the wider side until every part spans at most 50 um both ways, and each part
+gets a clone of the gate in its middle. The tree builder then gives each
+gate's part a subtree of its own.
 
-A gate or SRAM on a net that drives tree buffers slows every flop below that
-net, since the tree was balanced before it was hung. In trial R7 the flops
-spread 139 ps at the tree's estimate (320 to 459 ps), against the 80 ps that
-the register tree may spread at SS.
+Each gate and each SRAM clock pin hangs on a chain of ``BUFx4`` clock
+buffers of its own. The first buffer of a chain sits beside the driver of a
+register tree net, or beside one of the tree buffers that the net drives, so
+that the chain loads the tree with one buffer input. A chain keeps at least
+one buffer every 45 um, which holds the slew at its end under 60 ps at SS. A
+chain of n buffers over l um takes about 26n + 0.6l ps at SS. Each gate takes
+the source net whose arrival, plus its chain and its own subtree, puts the
+middle of its flops' arrivals at the mean arrival of the free flops; each net
+takes at most sixteen chains. Where no net is early enough, the chain starts
+at the clock port. The chain lengths are then corrected in passes from the
+measured arrivals, and a gate that stays late with its shortest chain moves
+to an earlier source. If gates are still late, the register tree starts
+behind up to four more ``BUFx12f`` in series, so that chains from the port can
+meet it. The ``clk`` port drives one ``BUFx12f``, which drives a ``BUFx12f``
+for every 16 loads beside the port: the register tree and the chains that
+start there.
 
-Each SRAM clock pin takes a register tree net chosen from the slack at its own
-pins. The tree is first timed with every SRAM on the net that best meets the
-earliest flop launching one of its inputs. The SRAM stays that late, so that
-the 50 ps of hold that its inputs need is not made worse by the tree, unless
-its read paths then keep less than 60 ps of setup slack. It then takes an
-earlier net by what they lack, as far as its input paths keep the same 60 ps,
-since an earlier clock gives the read paths what it takes from the inputs. Hold
-repair at the fast corner adds the rest. The first plan fixed a lead of about
-40 ps ahead of the launching flops. That lead was only a means, and it was
-withdrawn: what binds is setup and hold at every SRAM pin at both corners, and
-the run records give each SRAM's lead and the hold buffers on its inputs as
-figures.
+The gate's enable then has one period less the gate's lead, about 150 ps,
+which makes the enable paths of the peel lanes and engines the tightest of
+the gated logic. The tree builder's own gate tree balanced these branches
+from its estimates and left the gated flops up to 350 ps ahead of the others,
+and gates hung on the register tree's nets loaded it after its balance, so
+that in trial R7 the flops spread 139 ps at the tree's estimate (320 to
+459 ps), against the 80 ps that the register tree may spread at SS.
+
+Each SRAM clock pin is first clocked at the earliest flop launching one of its
+inputs. The SRAM stays that late, so that the 50 ps of hold that its inputs
+need is not made worse by the tree, unless its read paths then keep less than
+60 ps of setup slack. It is then clocked earlier by what they lack, as far as
+its input paths keep the same 60 ps, since an earlier clock gives the read
+paths what it takes from the inputs. The SRAM's chain ends in a ``BUFx12f``,
+because its clock pin takes 25 fF. Hold repair at the fast corner adds the
+rest. The first plan fixed a lead of about 40 ps ahead of the launching
+flops. That lead was only a means, and it was withdrawn: what binds is setup
+and hold at every SRAM pin at both corners, and the run records give each
+SRAM's lead and the hold buffers on its inputs as figures.
 
 ``pclk`` drives 62 flops through its own small tree. Port budgets count from
 the mean arrival of each clock at its registers, so the constraints are read

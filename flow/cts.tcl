@@ -7,6 +7,7 @@ set_layers
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -35,9 +36,30 @@ proc output_net {inst} {
   [lindex [pins_of $inst 1] 0] getNet
 }
 
+proc middle {values} {
+  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+proc centre {values} {
+  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {x1 y1 x2 y2} {
+  expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
 # sram clock pins
 # the tree builder would give the srams a macro tree of their own, clocked well before the flops;
-# they leave their nets while the register tree is built and join it again at an earlier tap
+# they leave their nets while the register tree is built and get chains of their own afterwards
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -47,16 +69,35 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_clocks] sram clock pins taken off the tree"
 
-# wide gated branches
-# a gate whose flops spread across the die got one subtree from one tap, which put the correction
-# registers at 345 to 417 ps against a port register mean of 322 ps (run R5); such a gate is cloned
-# so that each clone takes a stretch of its flops along the longer side and a tap of its own
-set dbu [$block getDbUnitsPerMicron]
+# gate clones
+# the tree builder gives each gate one subtree, and a gate whose flops spread across the die got
+# leaf nets that ran 90 um (cor_flip behind the output gate, run R12); the flops of a gate are split
+# in halves across the wider side until each part fits gate_clone_span both ways, and every part
+# gets a clone of the gate in its middle
+proc split_loads {loads} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {$::gate_clone_span * $::dbu}]
+  if {($width <= $limit && $height <= $limit) || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  concat [split_loads [lrange $loads 0 [expr {$half - 1}]]] [split_loads [lrange $loads $half end]]
+}
+
+proc move_to_middle {inst group} {
+  $inst setLocation [middle [lmap load $group { lindex $load 1 }]] [middle [lmap load $group { lindex $load 2 }]]
+  $inst setPlacementStatus PLACED
+}
+
 set cloned 0
 foreach gate [lmap inst [$block getInsts] { expr {[is_gate $inst] ? $inst : [continue]} }] {
-  set output [output_net $gate]
   set loads {}
-  foreach iterm [$output getITerms] {
+  foreach iterm [[output_net $gate] getITerms] {
     if {![$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
       lappend loads [list $iterm $x $y]
@@ -65,23 +106,11 @@ foreach gate [lmap inst [$block getInsts] { expr {[is_gate $inst] ? $inst : [con
   if {![llength $loads]} {
     continue
   }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
-  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  set span [expr {max($width, $height)}]
-  set parts [expr {int(ceil($span / $gate_clone_span))}]
-  if {$parts < 2} {
-    continue
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
-  for {set part 1} {$part < $parts} {incr part} {
-    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    if {![llength $group]} {
-      break
-    }
+  set parts [split_loads $loads]
+  move_to_middle $gate [lindex $parts 0]
+  set part 0
+  foreach group [lrange $parts 1 end] {
+    incr part
     set name "[$gate getName]_clone$part"
     set clone [odb::dbInst_create $block [$gate getMaster] $name]
     foreach iterm [pins_of $gate 0] {
@@ -89,29 +118,17 @@ foreach gate [lmap inst [$block getInsts] { expr {[is_gate $inst] ? $inst : [con
     }
     set net [odb::dbNet_create $block "${name}_gclk"]
     [lindex [pins_of $clone 1] 0] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach load $group {
-      lassign $load iterm x y
+      set iterm [lindex $load 0]
       $iterm disconnect
       $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
     }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
+    move_to_middle $clone $group
     incr cloned
   }
-  # the original keeps the first stretch and moves to its middle
-  set group [lrange $loads 0 [expr {$size - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach load $group {
-    incr sum_x [lindex $load 1]
-    incr sum_y [lindex $load 2]
+  if {[llength $parts] > 1} {
+    puts "[$gate getName]: [llength $loads] flops in [llength $parts] parts"
   }
-  $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  puts [format "%s: %d flops over %.1f x %.1f um in %d parts" [$gate getName] [llength $loads] $width $height $parts]
 }
 puts "$cloned gate clones added"
 global_connect
@@ -123,36 +140,42 @@ set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
-
-# gated branches
-# the tree builder hangs the clock gates on a tree of its own and balances it against the register
-# tree by its own estimates, which left gated flops 250 to 350 ps ahead of the others; each gate
-# moves to the register tree net whose arrival puts its own flops at the register tree's mean
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # the delay chain that the tree builder put ahead of the register tree balanced it against the gate tree
 set register_root [$block findNet $register_tree_net]
 set register_buffer [[driver $register_root] getInst]
-set chain {}
+set delays {}
 set feed [[lindex [pins_of $register_buffer 0] 0] getNet]
 while {[driver $feed] ne "NULL" && [string match delaybuf* [[[driver $feed] getInst] getName]]} {
   set delay [[driver $feed] getInst]
-  lappend chain $delay
+  lappend delays $delay
   set feed [[lindex [pins_of $delay 0] 0] getNet]
 }
 set register_input [lindex [pins_of $register_buffer 0] 0]
 $register_input disconnect
 $register_input connect $feed
-foreach delay $chain {
+foreach delay $delays {
   set net [output_net $delay]
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
 }
-puts "[llength $chain] delay buffers removed ahead of the register tree"
-estimate_parasitics -placement
+puts "[llength $delays] delay buffers removed ahead of the register tree"
 
-# the gate behind each flop, or none
+# arrivals in ps at the slow corner, by pin
+proc arrivals {pattern} {
+  estimate_parasitics -placement
+  set found {}
+  foreach pin [get_pins -quiet $pattern] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne ""} {
+      dict set found [sta::sta_to_db_pin $pin] $time
+    }
+  }
+  return $found
+}
+
+# the gate behind a clock net, or none
 proc gate_of {net} {
   set source [driver $net]
   if {$source eq "NULL"} {
@@ -168,23 +191,36 @@ proc gate_of {net} {
   return ""
 }
 
-# arrivals in ps at the slow corner, by pin
-proc arrivals {pattern} {
-  set found {}
-  foreach pin [get_pins -quiet $pattern] {
-    set time [get_property $pin arrival_max_rise]
-    if {$time ne ""} {
-      dict set found [sta::sta_to_db_pin $pin] $time
+# the port that a clock net comes from, through buffers and gates
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[is_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $inst]} {
+      set net [[lindex [pins_of $inst 0] 0] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
     }
   }
-  return $found
+  [lindex [$net getBTerms] 0] getName
 }
 
-proc mean {values} {
-  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+# a buffer of the register tree, not of a chain or the port fanout
+proc tree_buffer {inst} {
+  expr {[is_buffer $inst] && ![string match *_chain* [$inst getName]] &&
+    ![string match clkport_* [$inst getName]] && [output_net $inst] ne "NULL"}
 }
 
-# nets of the register tree with the mean arrival at their loads and the place of their driver
+# nets of the register tree, with the mean arrival at their loads and the places of their driver and
+# of the tree buffers that they drive, where a chain may start
 proc tree_taps {register_root clock_pins buffer_pins} {
   set taps {}
   set pending [list $register_root]
@@ -201,103 +237,219 @@ proc tree_taps {register_root clock_pins buffer_pins} {
         }
       }
       set inst [$iterm getInst]
-      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      if {[tree_buffer $inst]} {
         lappend pending [output_net $inst]
       }
     }
     if {[llength $times]} {
-      lassign [[[driver $net] getInst] getLocation] x y
-      lappend taps [list $net [mean $times] $x $y]
+      set points [list [[[driver $net] getInst] getLocation]]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+          lappend points [[$iterm getInst] getLocation]
+        }
+      }
+      lappend taps [list $net [mean $times] $points]
     }
   }
   return $taps
 }
 
-# one pass measures the tree, then moves every gate; the second pass corrects for the loads that
-# the first one added to the taps
-proc place_gates {register_root} {
-  global gate_tap_ps_per_um gate_tap_limit
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
-  set clock_pins [arrivals */CLK]
-  set buffer_pins [arrivals {clkbuf_*/A delaybuf_*/A}]
+# the flops of each clock gate on the clk tree, and the free flops on the register tree itself
+proc register_groups {register_root clock_pins} {
+  set tree {}
+  set pending [list $register_root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    dict set tree $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [tree_buffer $inst]} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
   set free {}
   set gated {}
   dict for {iterm time} $clock_pins {
     set inst [$iterm getInst]
-    if {[is_gate $inst]} {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [is_gate $inst] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set gate [gate_of [$iterm getNet]]
-    if {$gate eq ""} {
+    set net [$iterm getNet]
+    if {[dict exists $tree $net]} {
       lappend free $time
-    } else {
+      continue
+    }
+    set gate [gate_of $net]
+    if {$gate ne "" && [clock_port [[$gate findITerm CLK] getNet]] eq "clk"} {
       dict lappend gated $gate $time
     }
   }
-  set target [mean $free]
-  puts [format "register tree mean arrival %.1f ps over %d flops" $target [llength $free]]
-
-  set taps [tree_taps $register_root $clock_pins $buffer_pins]
-
-  set old_nets {}
-  set errors {}
-  set nested 0
-  # the gates with most flops choose first; a net takes at most gate_tap_limit gates and srams
-  set hung {}
-  set order [lsort -integer -decreasing -index 1 [lmap {gate times} $gated { list $gate [llength $times] }]]
-  foreach entry $order {
-    set gate [lindex $entry 0]
-    set times [dict get $gated $gate]
-    set pin [$gate findITerm CLK]
-    set old_net [$pin getNet]
-    # a gate behind another gate keeps its place, since a move would bypass the outer gate
-    if {[gate_of $old_net] ne ""} {
-      incr nested
-      continue
-    }
-    set offset [expr {[mean $times] - [dict get $clock_pins $pin]}]
-    set wanted [expr {$target - $offset}]
-    lassign [$gate getLocation] gx gy
-    set best ""
-    set best_cost 1e30
-    foreach tap $taps {
-      lassign $tap net time x y
-      if {[dict exists $hung $net] && [dict get $hung $net] >= $gate_tap_limit} {
-        continue
-      }
-      set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
-      set cost [expr {abs($time - $wanted) + $gate_tap_ps_per_um * $distance}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_time $time
-      }
-    }
-    if {$best eq ""} {
-      error "no register tree net for [$gate getName]"
-    }
-    dict incr hung $best
-    if {$best ne $old_net} {
-      $pin disconnect
-      $pin connect $best
-      lappend old_nets $old_net
-    }
-    lappend errors [expr {$best_time - $wanted}]
-  }
-  puts "$nested gates behind other gates left in place"
-  puts [format "%d gates on the register tree, tap error %.1f to %.1f ps" [llength $errors] \
-    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
-  return $old_nets
+  list $free $gated
 }
 
-set old_tree [place_gates $register_root]
+# chains
+# every clock gate and sram hangs on a chain of clock buffers of its own, whose first buffer sits at
+# the driver of a register tree net and whose length sets the gate's arrival; each chain loads the
+# register tree with one buffer input, so the tree keeps the builder's balance. a chain keeps one
+# buffer in every chain_segment of its length, for the slew at its end
+set chains {}
+set chain_master [[ord::get_db] findMaster $chain_buffer]
+set chain_end_master [[ord::get_db] findMaster $clock_root_buffer]
+
+proc chain_floor {x y sx sy} {
+  expr {max(1, int(ceil([distance $x $y $sx $sy] / $::chain_segment)))}
+}
+
+proc unchain {name} {
+  set block [ord::get_db_block]
+  lassign [dict get $::chains $name] sink source count
+  $sink disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [$block findInst "${name}_chain$index"]
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# builds count buffers from the source net to the sink pin, at least one a segment; returns the count
+proc chain {name sink source count {start ""}} {
+  set block [ord::get_db_block]
+  # an sram's clock pin takes 25 fF, so its chain ends in the root buffer
+  set last [expr {[[[$sink getInst] getMaster] isBlock] ? $::chain_end_master : $::chain_master}]
+  if {$start eq ""} {
+    set start [source_place $source]
+  }
+  lassign $start x y
+  lassign [sink_place $sink] sx sy
+  set count [expr {max($count, [chain_floor $x $y $sx $sy])}]
+  set net $source
+  for {set index 0} {$index < $count} {incr index} {
+    set master [expr {$index == $count - 1 ? $last : $::chain_master}]
+    set inst [odb::dbInst_create $block $master "${name}_chain$index"]
+    $inst setLocation [expr {$x + ($sx - $x) * $index / $count}] [expr {$y + ($sy - $y) * $index / $count}]
+    $inst setPlacementStatus PLACED
+    [lindex [pins_of $inst 0] 0] connect $net
+    set net [odb::dbNet_create $block "${name}_chain${index}_clk"]
+    [lindex [pins_of $inst 1] 0] connect $net
+  }
+  $sink connect $net
+  dict set ::chains $name [list $sink $source $count $start]
+  return $count
+}
+
+proc source_place {net} {
+  if {[llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  [[driver $net] getInst] getLocation
+}
+
+proc sink_place {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [pin_centre $iterm]
+  }
+  [$iterm getInst] getLocation
+}
+
+# a chain of n buffers over l um takes about n * chain_buffer_ps + gate_tap_ps_per_um * l at ss
+proc chain_delay {count length} {
+  expr {$count * $::chain_buffer_ps + $::gate_tap_ps_per_um * $length}
+}
+
+# the latest source that a chain from it can bring to the wanted arrival, with the distance charged
+# again so that near sources win; the clock port is one more source, behind its two buffers. where no
+# source is early enough, the least late one serves
+proc choose_source {taps port_net x y wanted hung} {
+  global gate_tap_ps_per_um gate_tap_limit chain_buffer_ps
+  set sources [list [list $port_net $::port_source_ps [list [source_place $port_net]]]]
+  foreach tap $taps {
+    if {![dict exists $hung [lindex $tap 0]] || [dict get $hung [lindex $tap 0]] < $gate_tap_limit} {
+      lappend sources $tap
+    }
+  }
+  set best ""
+  set best_cost 1e30
+  set latest ""
+  set latest_spare -1e30
+  foreach source $sources {
+    lassign $source net time points
+    set length 1e30
+    foreach point $points {
+      lassign $point tx ty
+      set here [distance $tx $ty $x $y]
+      if {$here < $length} {
+        set length $here
+        set start $point
+      }
+    }
+    set floor [chain_floor {*}$start $x $y]
+    set spare [expr {$wanted - $time - [chain_delay $floor $length]}]
+    set choice [list $net $time [expr {$floor + max(0, int(round($spare / $chain_buffer_ps)))}] $start]
+    if {$spare > $latest_spare} {
+      set latest_spare $spare
+      set latest $choice
+    }
+    if {$spare < -0.5 * $chain_buffer_ps} {
+      continue
+    }
+    set cost [expr {$spare + $gate_tap_ps_per_um * $length}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $choice
+    }
+  }
+  expr {$best eq "" ? $latest : $best}
+}
+
+# a chain taken down and built again from the source that best meets the wanted arrival
+proc rechain {name taps port_net wanted hung_name} {
+  upvar $hung_name hung
+  lassign [dict get $::chains $name] sink source count
+  dict incr hung $source -1
+  unchain $name
+  lassign [choose_source $taps $port_net {*}[sink_place $sink] $wanted $hung] net time count start
+  dict incr hung $net
+  chain $name $sink $net $count $start
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set clock_pins [arrivals */CLK]
+lassign [register_groups $register_root $clock_pins] free gated
+set target [mean $free]
+puts [format "register tree mean arrival %.1f ps over %d flops" $target [llength $free]]
+set taps [tree_taps $register_root $clock_pins [arrivals {clkbuf_*/A}]]
+
+# each gate wants its flops' middle at the free flops' mean; the gates with most flops choose first
+set hung {}
+set old_nets {}
+set nested 0
+set order [lsort -integer -decreasing -index 1 [lmap {gate times} $gated { list $gate [llength $times] }]]
+foreach entry $order {
+  set gate [lindex $entry 0]
+  set pin [$gate findITerm CLK]
+  set old_net [$pin getNet]
+  # a gate behind another gate keeps its place, since a chain would bypass the outer gate
+  if {[gate_of $old_net] ne ""} {
+    incr nested
+    continue
+  }
+  set offset [expr {[centre [dict get $gated $gate]] - [dict get $clock_pins $pin]}]
+  lassign [$gate getLocation] x y
+  lassign [choose_source $taps $port_net $x $y [expr {$target - $offset}] $hung] net time count start
+  dict incr hung $net
+  $pin disconnect
+  lappend old_nets $old_net
+  chain [$gate getName] $pin $net $count $start
+}
+puts "$nested gates behind other gates left in place"
 
 # the gate tree now drives nothing but the tree builder's dummy loads
 set removed 0
 set gone {}
-set pending [lsort -unique $old_tree]
+set pending [lsort -unique $old_nets]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   if {[dict exists $gone $net]} {
@@ -324,13 +476,133 @@ while {[llength $pending]} {
   }
 }
 puts "$removed buffers of the gate tree removed"
-place_gates $register_root
 
-# sram clock taps
-# each sram is first timed on the register tree net that best meets the earliest flop launching one of
-# its inputs. it stays that late, so that the 50 ps of hold that its inputs need is not made worse,
-# unless its read paths then keep less than sram_setup_margin; it then moves earlier by what they
-# lack, as far as its input paths keep the same margin
+# clock port fanout
+# the engines' context gates and others need arrivals that no tree net gives, so their chains start at
+# the port; on the port net alone 134 chains gave 115 fF and a 368 ps slew. the port drives a root
+# buffer, which drives one buffer for every port_fanout_limit loads, all beside the port
+set port_loads [lmap iterm [$port_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+if {[llength $port_loads] > 1} {
+  lassign [source_place $port_net] px py
+  set port_master [[ord::get_db] findMaster $clock_root_buffer]
+  set root [odb::dbInst_create $block $port_master clkport_root]
+  $root setLocation $px $py
+  $root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block clkport_root_clk]
+  [lindex [pins_of $root 1] 0] connect $root_net
+  set loads [lsort -integer -index 1 [lmap iterm $port_loads { list $iterm {*}[sink_place $iterm] }]]
+  set groups [expr {int(ceil(double([llength $loads]) / $port_fanout_limit))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set buffer [odb::dbInst_create $block $port_master clkport_$group]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [lindex [pins_of $buffer 0] 0] connect $root_net
+    set net [odb::dbNet_create $block clkport_${group}_clk]
+    [lindex [pins_of $buffer 1] 0] connect $net
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+      if {[regexp {^(.*)_chain0$} [[$iterm getInst] getName] -> owner] && [dict exists $chains $owner]} {
+        dict set chains $owner [lreplace [dict get $chains $owner] 1 1 $net]
+      }
+    }
+  }
+  [lindex [pins_of $root 0] 0] connect $port_net
+  # later chains from the port start at the first port buffer
+  set port_net [$block findNet clkport_0_clk]
+  puts "[llength $port_loads] loads of the clock port behind clkport_root and $groups port buffers"
+}
+
+# chain lengths
+# each pass measures every gate's flops and moves the middle of their arrivals to the free flops' mean
+# by whole buffers; a gate that is late with its shortest chain moves to an earlier source, aimed by
+# what its chain took beyond the delay model
+proc balance_gates {register_root {apply 1}} {
+  global chains chain_buffer_ps hung port_net
+  set clock_pins [arrivals {*/CLK *_chain0/A clkbuf_*/A}]
+  set taps [tree_taps $register_root $clock_pins $clock_pins]
+  lassign [register_groups $register_root $clock_pins] free gated
+  set target [mean $free]
+  set changed 0
+  set moved 0
+  set errors {}
+  dict for {gate times} $gated {
+    set name [$gate getName]
+    if {![dict exists $chains $name]} {
+      continue
+    }
+    lassign [dict get $chains $name] sink source count start
+    set error [expr {[centre $times] - $target}]
+    lappend errors $error
+    if {!$apply} {
+      continue
+    }
+    lassign $start x y
+    lassign [sink_place $sink] sx sy
+    set wanted [expr {$count - int(round($error / $chain_buffer_ps))}]
+    set head [[[ord::get_db_block] findInst "${name}_chain0"] findITerm A]
+    if {$wanted < [chain_floor $x $y $sx $sy] && $error > 0.5 * $chain_buffer_ps &&
+        [dict exists $clock_pins $head] && [dict exists $clock_pins $sink]} {
+      set arrival [dict get $clock_pins $sink]
+      set beyond [expr {$arrival - [dict get $clock_pins $head] - [chain_delay $count [distance $x $y $sx $sy]]}]
+      rechain $name $taps $port_net [expr {$arrival - $error - $beyond}] hung
+      incr moved
+    } elseif {$wanted != $count} {
+      unchain $name
+      if {[chain $name $sink $source $wanted $start] != $count} {
+        incr changed
+      }
+    }
+  }
+  set free_spread [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]
+  puts [format "target %.1f ps, free flops over %.1f ps, gate error %.1f to %.1f ps, %d chains changed, %d moved" \
+    $target $free_spread [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $changed $moved]
+  if {!$apply} {
+    return [list 0 [tcl::mathfunc::max {*}$errors]]
+  }
+  return [expr {$changed + $moved}]
+}
+
+proc balance {register_root} {
+  for {set pass 0} {$pass < $::balance_passes} {incr pass} {
+    if {![balance_gates $register_root]} {
+      break
+    }
+  }
+}
+balance $register_root
+
+# register tree delay
+# gates whose subtrees are long and whose chains start far out at the port still arrive late; the
+# register tree then starts behind root buffers in series until they can be met, and the chains
+# are balanced again
+set late [lindex [balance_gates $register_root 0] 1]
+set delays [expr {min($register_delay_limit, int(round($late / $register_delay_ps)))}]
+if {$delays > 0} {
+  set input [lindex [pins_of $register_buffer 0] 0]
+  set feed [$input getNet]
+  lassign [$register_buffer getLocation] x y
+  $input disconnect
+  for {set index 0} {$index < $delays} {incr index} {
+    set inst [odb::dbInst_create $block $chain_end_master clkregs_delay$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [lindex [pins_of $inst 0] 0] connect $feed
+    set feed [odb::dbNet_create $block clkregs_delay${index}_clk]
+    [lindex [pins_of $inst 1] 0] connect $feed
+  }
+  $input connect $feed
+  puts [format "gates up to %.1f ps late: %d root buffers ahead of the register tree" $late $delays]
+  balance $register_root
+}
+
+# sram clock chains
+# each sram is first timed at the earliest flop that launches one of its inputs. it stays that late,
+# so that the 50 ps of hold that its inputs need is not made worse, unless its read paths then keep
+# less than sram_setup_margin; it then moves earlier by what they lack, as far as its input paths
+# keep the same margin
 proc launching_flops {inst} {
   set pending [lmap iterm [pins_of $inst 0] {
     expr {[[$iterm getMTerm] getName] eq $::sram_clock_pin ? [continue] : $iterm}
@@ -380,47 +652,19 @@ proc worst_slack {name direction} {
   return $worst
 }
 
-proc choose_tap {taps x y wanted hung} {
-  global gate_tap_ps_per_um gate_tap_limit
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net time tx ty
-    if {[dict exists $hung $net] && [dict get $hung $net] >= $gate_tap_limit} {
-      continue
-    }
-    set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
-    set cost [expr {($wanted eq "" ? 0.0 : abs($time - $wanted)) + $gate_tap_ps_per_um * $distance}]
-    if {$cost < $best_cost} {
-      set best [list $net $time $distance]
-      set best_cost $cost
+proc sram_arrival {name} {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin lib_pin_name] eq $::sram_clock_pin} {
+      return [get_property $pin arrival_max_rise]
     }
   }
-  return $best
+  error "no clock pin on $name"
 }
 
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-estimate_parasitics -placement
-set clock_pins [arrivals */CLK]
-set taps [tree_taps $register_root $clock_pins [arrivals {clkbuf_*/A delaybuf_*/A}]]
-# the gates already hung on each net count against its limit
-set hung {}
-foreach tap $taps {
-  set net [lindex $tap 0]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
-      dict incr hung $net
-    }
-  }
-}
-
-# first taps, to time the srams' paths
+set clock_pins [arrivals {*/CLK clkbuf_*/A}]
+set taps [tree_taps $register_root $clock_pins $clock_pins]
 set earliest_launch {}
+set first_wanted {}
 foreach name $sram_clocks {
   set inst [$block findInst $name]
   set launch {}
@@ -432,22 +676,19 @@ foreach name $sram_clocks {
   if {![llength $launch]} {
     error "no clocked flop launches the inputs of $name"
   }
-  dict set earliest_launch $name [tcl::mathfunc::min {*}$launch]
+  set wanted [tcl::mathfunc::min {*}$launch]
+  dict set earliest_launch $name $wanted
   set pin [$inst findITerm $sram_clock_pin]
-  lassign [choose_tap $taps {*}[pin_centre $pin] [dict get $earliest_launch $name] {}] net
-  $pin connect $net
+  lassign [choose_source $taps $port_net {*}[sink_place $pin] $wanted $hung] net time count start
+  dict incr hung $net
+  chain $name $pin $net $count $start
 }
 estimate_parasitics -placement
 
-set moves {}
+# the second chain is aimed by what the first one missed
+set sram_wanted {}
 foreach name $sram_clocks {
-  set inst [$block findInst $name]
-  set arrival ""
-  foreach sram_pin [get_pins -of_objects [get_cells $name]] {
-    if {[get_property $sram_pin lib_pin_name] eq $sram_clock_pin} {
-      set arrival [get_property $sram_pin arrival_max_rise]
-    }
-  }
+  set arrival [sram_arrival $name]
   set input_slack [worst_slack $name input]
   set output_slack [worst_slack $name output]
   set earliest [dict get $earliest_launch $name]
@@ -457,23 +698,11 @@ foreach name $sram_clocks {
   if {$read_slack < $sram_setup_margin} {
     set wanted [expr {$wanted - max(0.0, min($sram_setup_margin - $read_slack, $write_slack - $sram_setup_margin))}]
   }
-  dict set moves $name [list $wanted $arrival $input_slack $output_slack $earliest]
-}
-foreach name $sram_clocks {
-  [[$block findInst $name] findITerm $sram_clock_pin] disconnect
-}
-dict for {name figures} $moves {
-  lassign $figures wanted arrival input_slack output_slack earliest
-  set pin [[$block findInst $name] findITerm $sram_clock_pin]
-  set best [choose_tap $taps {*}[pin_centre $pin] $wanted $hung]
-  if {$best eq ""} {
-    error "no register tree net for $name"
-  }
-  lassign $best net time distance
-  $pin connect $net
-  dict incr hung $net
-  puts [format "%s: slack %.1f ps in, %.1f ps out at %.1f ps; clocked from %s at about %.1f ps against %.1f wanted, %.1f ps ahead of its earliest launching flop (%.1f um away)" \
-    $name $input_slack $output_slack $arrival [$net getName] $time $wanted [expr {$earliest - $time}] $distance]
+  dict set sram_wanted $name $wanted
+  rechain $name $taps $port_net [expr {$wanted - ($arrival - $earliest)}] hung
+  lassign [dict get $chains $name] sink source count
+  puts [format "%s: slack %.1f ps in, %.1f ps out at %.1f ps on its first chain; %.1f ps wanted, earliest launching flop at %.1f ps; %d chain buffers from %s" \
+    $name $input_slack $output_slack $arrival $wanted $earliest $count [$source getName]]
 }
 
 # legal placement of the tree
@@ -483,8 +712,11 @@ check_placement -verbose
 check_supplies
 
 # tree figures with propagated clocks, before the port budgets are taken from it
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+balance_gates $register_root 0
+foreach name $sram_clocks {
+  puts [format "%s clocked at %.1f ps against %.1f ps wanted" $name [sram_arrival $name] [dict get $sram_wanted $name]]
+}
+puts "[llength [dict keys $chains]] chains of $chain_buffer, [tcl::mathop::+ {*}[lmap {name chain} $chains { lindex $chain 2 }]] buffers"
 report_clock_skew > $build/clock_tree_skew.rpt
 report_clock_latency > $build/clock_tree_latency.rpt
 report_timing_summary $build/clock_tree_timing.rpt

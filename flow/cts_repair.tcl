@@ -15,7 +15,7 @@ report_timing_summary $build/cts_before_repair.rpt
 
 # setup at ss and hold at ff, in one session
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect
 

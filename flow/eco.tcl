@@ -39,7 +39,7 @@ repair_design
 # far loads of long wires
 buffer_far_loads $far_slew_margin eco
 
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # only new and resized cells move

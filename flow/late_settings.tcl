@@ -4,15 +4,37 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set register_tree_net clk_regs
-# a clock gate takes the register tree net that best meets its arrival, counting 0.6 ps a micron of wire
+# a chain starts at the register tree net that best meets its arrival, counting 0.6 ps a micron of chain
 set gate_tap_ps_per_um 0.6
-# at most six gates and srams hang on one register tree net: in run R4, 27 gates and three srams
-# on one level-3 net gave it 174 fF and a 207 ps slew, and put its flops 60 to 100 ps behind the rest
-set gate_tap_limit 6
-# a gate whose flops span more than this is cloned, a clone for each stretch of this length
-set gate_clone_span 80.0
+# at most sixteen chains start on one register tree net, each with its first buffer beside the net's
+# driver or beside a tree buffer that the net drives;
+# in run R4, 27 gates and three srams hung on one level-3 net with their own wires gave it 174 fF and
+# a 207 ps slew, and put its flops 60 to 100 ps behind the rest
+set gate_tap_limit 16
+# root buffers that the register tree may start behind, for gates that no chain brings early enough
+set register_delay_ps 25.0
+set register_delay_limit 4
+# a gate's flops are split until each part spans at most this both ways, and each part gets a clone
+set gate_clone_span 50.0
+# gates and srams hang on chains of their own, with a buffer at least every chain_segment um. a chain
+# is estimated at chain_buffer_ps a buffer and gate_tap_ps_per_um a micron at ss, as chains of one to
+# four buffers over 41 to 164 um read on a first trial of the tree; chains from the port start behind
+# the two port buffers, port_source_ps
+set chain_buffer BUFx4_ASAP7_75t_L
+set chain_segment 45.0
+set chain_buffer_ps 26.0
+set port_source_ps 40.0
+set balance_passes 4
+# loads of each buffer beside the clock port
+set port_fanout_limit 16
 # setup slack that an sram's read and write paths keep at the tree, before repair
 set sram_setup_margin 60.0
+# setup margin in ps of the repairs before detailed routing: two detailed routes of one database differed
+# by 38 ps (runs R4 and R5), so global routing is left with 30 ps to spare. the eco's repair keeps 15 ps
+# against extracted parasitics. hold repair keeps no setup margin, since with one it left 6,850 hold
+# endpoints open on a trial of the tree
+set setup_margin 30
+set eco_setup_margin 15
 # hold margin in ps over the sdc's uncertainty, against the gap between the flow's parasitics and extraction
 set hold_margin 10
 # the eco's repair is the last; after a repair to 10 ps sign-off read 4.5 ps (run R5), and the block keeps

@@ -33,7 +33,7 @@ buffer_far_loads $route_far_slew_margin route
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $build/route_congestion_repair.rpt]
 estimate_parasitics -global_routing
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
