@@ -756,7 +756,7 @@ Clock tree
 The ``clk`` register tree is one H-tree of ``BUFx12f`` buffers, with ``BUFx8``
 at the leaves, over every flop that no clock gate drives. It is rooted at a
 ``BUFx12f`` in the middle of the core and has eight levels down to about
-1,100 leaf nets of 4 to 16 flops each. Its wires are estimated on M5 (19 ohm/um)
+1,150 leaf nets (1,151 leaf buffers over 9,571 flops in trial R13). Its wires are estimated on M5 (19 ohm/um)
 and routed on M5 to M7 only, so that the route matches the estimate.
 
 The register tree and the gated branches are built apart, so that no gate or
