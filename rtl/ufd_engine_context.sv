@@ -74,7 +74,7 @@ module ufd_engine_context
   logic [2:0]                             dir;
   logic                                   regrow;
   logic [VERTEX_BITS-1:0]                 neighbour;
-  logic [ADDR_BITS-1:0]                   address;
+  logic [VERTEX_BITS-1:0]                 address;
   logic                                   path_full;
   logic [PATH_DEPTH-1:0][VERTEX_BITS-1:0] path;
   logic [2:0]                             path_count;
@@ -143,7 +143,7 @@ module ufd_engine_context
     end else if (swap) begin
       address_early = ADDR_BITS'(other);
     end else begin
-      address_early = address;
+      address_early = ADDR_BITS'(address);
     end
   end
 
@@ -292,7 +292,7 @@ module ufd_engine_context
 
   // datapath registers, each written before use
   always_ff @(posedge clk) begin
-    address <= address_next;
+    address <= address_next[VERTEX_BITS-1:0];
     if (load) begin
       vertex <= load_vertex;
     end
@@ -362,7 +362,7 @@ module ufd_engine_context
 
   // only the last compress is answered, and its response ends the find
   assign request_discard = (state == S_FOUND) && (path_count != 3'd1);
-  assign request_addr = (state == S_FOUND) ? ADDR_BITS'(path_top) : address;
+  assign request_addr = (state == S_FOUND) ? ADDR_BITS'(path_top) : ADDR_BITS'(address);
 
   always_comb begin
     if (state == S_FOUND) begin
