@@ -130,8 +130,26 @@ differs too. The same check passes on R5's final database (commit 569196f)
 under the same signoff version. With R12's clock gate clones merged back into
 their gates the failure was the same, so the layout is not its cause, and
 neither the state encoding nor the synthesis script changed between the two
-commits. The cause therefore lies in the RTL commits after the freeze. It is
-not listed in the pending file, since its cause is not known.
+commits. The cause therefore lies in the RTL commits after the freeze.
+
+The check was run again on the floorplan database of each commit (synthesis
+and floorplan at 2 threads, ``--only rtl``), which gave the same pass at
+569196f and the same failure at 7c2c82b. It passes at b1cd528, 98c0b1c and
+229a09d, with every register proved, and fails first at e220fe3, whose
+change to the engine context's address selection is proved equal to its
+parent by a Yosys equivalence run of the module (all 280 register bits). The
+context's address register is 14 bits wide, but every value written into it
+is a 13-bit vertex, so bit 13 never leaves 0 once written. Up to 229a09d
+synthesis folded that bit to a constant; from e220fe3 on it keeps it as a
+flop that clears itself, 32 flops in all (16,699 flops against 16,667). The
+check then pairs the RTL's bit 13 with a live flop, cannot close its proof,
+and leaves the state machines and counters that it reaches without partners.
+How the check goes from that one free bit to thousands of unmatched
+registers was not traced. Commit 32ffba5 declares the register 13 bits wide
+and widens it only at the request port; on a scratch clone of 7c2c82b with
+that change the check passes with all 16,828 registers proved, and so does a
+one-line variant that clears bit 13 on hold. The gate-level simulation check
+on 7c2c82b's own netlist (synthesized at 2 threads) passed 24 of 24 runs.
 
 A second ``make signoff`` in the same clone, with the own checks first,
 passed scan-shift (16 chains, fifteen of 1,109 or 1,110 flops and one of 62)

@@ -121,7 +121,7 @@ Changes since the freeze:
 | 98c0b1c | a skid register behind the ingest's address register, so the vertex queue pops on registered state | as above |
 | 229a09d | the engine's found register takes the neighbour and the edge index in two parts and adds them behind it | as above |
 | e220fe3 | the context's late address source selects last among early values | as above |
-| (this commit) | the context's address register holds the 13-bit vertex only and is widened at the request port | run R12's sign-off `rtl` check: from e220fe3 synthesis kept bit 13 of every context address, which is never set, as 32 live flops, and the check failed on it |
+| 32ffba5 | the context's address register holds the 13-bit vertex only and is widened at the request port | run R12's sign-off `rtl` check: from e220fe3 synthesis kept bit 13 of every context address, which is never set, as 32 live flops, and the check failed on it |
 
 Placed with ideal clocks at SS, commit e220fe3 has a setup WNS of -4.6 ps and a
 TNS of -12.5 ps against -54.1 ps and -3,369.3 ps at a0a6287 (CI rehearsal of
