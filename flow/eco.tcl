@@ -59,41 +59,67 @@ foreach inst $moved {
 check_placement -verbose
 
 # route
-# with nothing touched the routed wires stand; otherwise every wire is routed again on the updated
-# guides. a route of the touched nets alone stopped with DRT-1231 (no access point) on a flop that
-# the repair had not touched (run R3), and on run R5's database its router grew to 42 GB while
-# post-processing the guides of 2,353 touched nets and was stopped after 10 minutes there
+# only the wires of touched nets are taken off: nets whose pins changed, and every net of a cell that
+# is new, moved or resized. the rest stand, so the router works only where the eco did. on run R5's
+# database a route of the touched nets held as much memory as a full route while it read the guides,
+# and on run R3's it stopped on a pin without an access point of a net that was not touched; where
+# the route of the touched nets fails or leaves markers, every wire is routed again
 global_route -end_incremental -congestion_report_file [file normalize $build/eco_congestion.rpt]
-set touched 0
+set touched {}
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne
       [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr touched
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
 }
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ni {POWER GROUND} &&
       (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net])} {
-    incr touched
+    dict set touched $name $net
   }
 }
-puts "$touched cells and nets changed by the eco"
+puts "$changed_cells cells and [dict size $touched] nets changed by the eco"
 
 # fill before detailed routing, so that the router sees every cell
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
-if {$touched} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+proc route_eco {build} {
+  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+if {[dict size $touched]} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers 0
+  set failed [catch {route_eco $build} message]
+  if {!$failed && [file exists $build/eco_drc.rpt]} {
+    set report [open $build/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    set message "$markers markers left"
+  }
+  if {$failed || $markers} {
+    puts "the touched nets did not route alone ($message); every wire is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_eco $build
+  }
 }
 set unrouted 0
 foreach net [$block getNets] {

@@ -174,7 +174,7 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 | `make ci` | the test command of CI: vector check, `signoff run --only lock,design,bench,mutants,coverage`, the flow to the placed database, `signoff run --early` on it and the floorplan check |
 | `make place` | synthesis to detailed placement in `build/rinca_ufd/` |
 | `make final` | on to the clock tree, repair, global and detailed routing, fill, the ECO and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
-| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and, where the repair changed anything, a second detailed route of every net on the updated guides (`eco.odb`), from which `final.odb` is written |
+| `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and, where the repair changed anything, a detailed route of the nets that it touched on their updated guides, or of every net where that route fails or leaves markers (`eco.odb`), from which `final.odb` is written |
 | `make bus-plan RUN_NAME=...` | the bus plan of the feedthrough, the syndrome and correction buses and the crossbar to each bank, with the stage tables of the hop and the feedthrough, from the final database and its SPEF, written to `doc/bus_plan.rst` with the run named at its head (`make signoff` writes the same plan into the build) |
 | `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own, from constraints without port drivers), netlist, SPEF and the SDC of both modes |
 | `make views-commit` | copies the text views (LEF, both Liberty files, both SDC files) into `views/` as built; the netlist, GDS and SPEF stay build products |
