@@ -6,23 +6,25 @@ placement are at the slow corner (SS, 0.63 V, 100 C) with 5% derate on cells
 and nets, 10% on the SRAMs and 33 ps of setup uncertainty, with ideal clocks
 and parasitics estimated from placement.
 
-=== ========= ============================ ======== ======== ======== ======== ======== ======= ==========
-run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow DRC      cells   area (um2)
-=== ========= ============================ ======== ======== ======== ======== ======== ======= ==========
-R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709 30,360
-R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232 30,458
-R3  8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296 32,176
-R4  34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0        122,364 32,143
-R5  569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0        122,365 32,142
-R6  3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923 30,502
-R7  04f2131   global route, trial          -134.8   -1.3     -22.7    0        not run  not run not run
-R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run not run
-R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run 32,787
-R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run 32,806
-R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run not read
-R11 0047644   placement, stopped           not read not read not read not run  not run  not run not run
-R12 7c2c82b   ECO, extracted, no sign-off  -7.8     -0.0     11.7     0        0 router not read not read
-=== ========= ============================ ======== ======== ======== ======== ======== ======= ==========
+=== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
+run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow DRC      cells    area (um2)
+=== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
+R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709  30,360
+R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232  30,458
+R3  8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296  32,176
+R4  34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0        122,364  32,143
+R5  569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0        122,365  32,142
+R6  3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923  30,502
+R7  04f2131   global route, trial          -134.8   -1.3     -22.7    0        not run  not run  not run
+R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run  not run
+R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run  32,787
+R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run  32,806
+R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run  not read
+R11 0047644   placement, stopped           not read not read not read not run  not run  not run  not run
+R12 7c2c82b   ECO, sign-off FAIL           -7.8     -0.0     11.7     0        0 router not read not read
+R13 761e2d3   global route, trial          +0.6     0.0      7.2      0        not run  not read 33,068
+R14 d9e7f8a   tree repair, trial           -10.7    -0.1     4.1      not run  not run  not read 33,031
+=== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
@@ -46,7 +48,12 @@ route, and its DRC figure the detailed router's markers; R10 was not
 extracted (``r8_global_route_overflow.rst``). R11 was a ``make signoff`` of
 0047644 stopped in placement once the cause of R10's routed miss was found.
 R12's figures are the flow's own after the ECO, extracted, with the flow's
-constraints (TNS -0.03 ns); its sign-off had not run (``r12_stored_guides.rst``).
+constraints (TNS -0.03 ns); its sign-off ended in SIGNOFF FAIL
+(``r12_stored_guides.rst``). R13 took the chained clock tree of 761e2d3 to
+global route on the RTL of R12 at 8 threads, and R14 the same tree to its
+repair on the corrected RTL of d9e7f8a; their figures are the flow's own
+after repair, and their area the design area after the tree's repair
+(``r13_clock_chains.rst``).
 
 Records:
 
@@ -61,6 +68,8 @@ Records:
   packed correction pins, and the spread pins.
 * ``r12_stored_guides.rst``: detailed routing on the guides that global
   routing repaired against.
+* ``r13_clock_chains.rst``: clock gates and SRAMs on buffer chains of their
+  own, five tree trials, and the tree on the corrected RTL.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.

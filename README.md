@@ -38,6 +38,18 @@ points at the RTL commits after the freeze. The fault entries ran before
 their inputs were built (fixed by the order in `make signoff`), and the run
 record was not written again (`runs/r12_stored_guides.rst`, "Sign-off").
 
+Since R12 the tree stage hangs every clock gate and SRAM on a buffer chain
+of its own and splits each gate's flops into parts of at most 50 um, and the
+engine context's address register is one bit narrower, which makes the `rtl`
+check pass again (32ffba5). Trial R13 (761e2d3, R12's RTL) reached global
+routing with setup +0.6 ps and hold 7.2 ps and no overflow, so it was not
+routed further: at the tree's estimate no flop clock pin was over 60 ps of
+slew at SS and the port registers lay within -31.8 and +19.5 ps of their
+mean, but register skew was 108.1 ps, and with the global routes 21 clock
+pins read over 60 ps, because most leaf clock nets were routed on M2 to M4
+with detours (`runs/r13_clock_chains.rst`). None of this has been through
+sign-off.
+
 ## Targets and results
 
 | target | limit | measured | from |
