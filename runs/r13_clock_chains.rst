@@ -125,10 +125,15 @@ global route runs on M2 and M3 down to y = 66 um and back, 31 fF of wire.
 Counting guide segments of 2 um and more, 1,537 of the 2,119 leaf nets of
 the tree and 120 of its 338 inner nets run mostly on M2 to M4, although the
 flow gives clock nets M5 to M7 (``set_routing_layers -clock``), and the
-global router reports 3,144 clock nets. Why the global router leaves them on
-the lower layers was not found. Until it is, the clock-pin slew that
-sign-off reads after routing is not settled by the tree stage alone, and a
-leaf part of 50 um can still carry a long detour.
+global router reports 3,144 clock nets. The likely reason is that OpenROAD's
+global router gives the clock layer range only to clock nets that reach no
+register, and routes a net with register sinks in the signal range (the
+change titled "grt: layer restrictions" in OpenROAD's repository). That
+accounts for the leaf nets but not for every inner net, and it was not
+tested here. Until the leaf nets are kept on the upper layers or kept
+short, the clock-pin slew that sign-off reads after routing is not settled
+by the tree stage alone, and a leaf part of 50 um can still carry a long
+detour.
 
 Not run
 -------
