@@ -756,8 +756,10 @@ Clock tree
 The ``clk`` register tree is one H-tree of ``BUFx12f`` buffers, with ``BUFx8``
 at the leaves, over every flop that no clock gate drives. It is rooted at a
 ``BUFx12f`` in the middle of the core and has eight levels down to about
-1,150 leaf nets (1,151 leaf buffers over 9,571 flops in trial R13). Its wires are estimated on M5 (19 ohm/um)
-and routed on M5 to M7 only, so that the route matches the estimate.
+1,150 leaf nets (1,151 leaf buffers over 9,571 flops in trial R13). Its
+wires are estimated on M5 (19 ohm/um), and the flow gives clock nets M5 to
+M7. The global router keeps only the inner nets there: in trial R13 most
+leaf nets, which drive registers, were routed on M2 to M4.
 
 The register tree and the gated branches are built apart, so that no gate or
 SRAM loads the tree's inner nets after the builder has balanced them. Before
