@@ -772,7 +772,8 @@ Each gate and each SRAM clock pin hangs on a chain of ``BUFx4`` clock
 buffers of its own. The first buffer of a chain sits beside the driver of a
 register tree net, or beside one of the tree buffers that the net drives, so
 that the chain loads the tree with one buffer input. A chain keeps at least
-one buffer every 45 um, which holds the slew at its end under 60 ps at SS. A
+one buffer every 45 um, for the slew at its end (60.7 ps at worst at SS on
+the gates' clock pins in trial R13, at the tree's estimate). A
 chain of n buffers over l um takes about 26n + 0.6l ps at SS. Each gate takes
 the source net whose arrival, plus its chain and its own subtree, puts the
 middle of its flops' arrivals at the mean arrival of the free flops; each net
