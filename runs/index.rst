@@ -23,7 +23,7 @@ R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0
 R11 0047644   placement, stopped           not read not read not read not run  not run  not run  not run
 R12 7c2c82b   ECO, sign-off FAIL           -7.8     -0.0     11.7     0        0 router not read not read
 R13 761e2d3   global route, trial          +0.6     0.0      7.2      0        not run  not read 33,068
-R14 d9e7f8a   tree repair, trial           -10.7    -0.1     4.1      not run  not run  not read 33,031
+R14 d9e7f8a   global route, trial          -23.2    -0.2     -4.7     0        not run  not read 33,031
 === ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -50,8 +50,8 @@ extracted (``r8_global_route_overflow.rst``). R11 was a ``make signoff`` of
 R12's figures are the flow's own after the ECO, extracted, with the flow's
 constraints (TNS -0.03 ns); its sign-off ended in SIGNOFF FAIL
 (``r12_stored_guides.rst``). R13 took the chained clock tree of 761e2d3 to
-global route on the RTL of R12 at 8 threads, and R14 the same tree to its
-repair on the corrected RTL of d9e7f8a; their figures are the flow's own
+global route on the RTL of R12 at 8 threads, and R14 the same tree to global
+route on the corrected RTL of d9e7f8a; their figures are the flow's own
 after repair, and their area the design area after the tree's repair
 (``r13_clock_chains.rst``).
 

@@ -135,10 +135,16 @@ short, the clock-pin slew that sign-off reads after routing is not settled
 by the tree stage alone, and a leaf part of 50 um can still carry a long
 detour.
 
+R14's global route (5,078 s, 4.4 GB) ended with no overflow (33.8% of the
+tracks). After repair it read setup -23.2 ps (TNS -0.24 ns) and hold -4.7 ps
+(TNS -7.5 ps), with 932 hold buffers, so it was not routed further either.
+Its worst setup paths run from the ``syn_valid`` input, on its port budget,
+into the ingest's ``hold_word`` registers (-23.2 ps and less).
+
 Not run
 -------
 
-R13 had no detailed route, ECO, extraction or sign-off run, so there is no
+Neither R13 nor R14 had a detailed route, ECO, extraction or sign-off run, so there is no
 routed clock slew, port skew or register skew at TT or FF, and the faults
 and record checks of the new ``make signoff`` order were not seen. The
 route of the ECO's touched nets (a1f93e6) has not run. The figures above

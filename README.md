@@ -47,8 +47,9 @@ routed further: at the tree's estimate no flop clock pin was over 60 ps of
 slew at SS and the port registers lay within -31.8 and +19.5 ps of their
 mean, but register skew was 108.1 ps, and with the global routes 21 clock
 pins read over 60 ps, because most leaf clock nets were routed on M2 to M4
-with detours (`runs/r13_clock_chains.rst`). None of this has been through
-sign-off.
+with detours (`runs/r13_clock_chains.rst`). On the corrected RTL, trial R14
+(d9e7f8a) read setup -23.2 ps and hold -4.7 ps at global routing. None of
+this has been through sign-off.
 
 ## Targets and results
 
