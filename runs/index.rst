@@ -23,7 +23,7 @@ R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0
 R11 0047644   placement, stopped           not read not read not read not run  not run  not run  not run
 R12 7c2c82b   ECO, sign-off FAIL           -7.8     -0.0     11.7     0        0 router not read not read
 R13 761e2d3   global route, trial          +0.6     0.0      7.2      0        not run  not read 33,068
-R14 d9e7f8a   global route, trial          -23.2    -0.2     -4.7     0        not run  not read 33,031
+R14 d9e7f8a   routed, ECO not finished     -14.7    -0.2     -26.2    0        0 router not read 33,031
 === ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -53,7 +53,10 @@ constraints (TNS -0.03 ns); its sign-off ended in SIGNOFF FAIL
 global route on the RTL of R12 at 8 threads, and R14 the same tree to global
 route on the corrected RTL of d9e7f8a; their figures are the flow's own
 after repair, and their area the design area after the tree's repair
-(``r13_clock_chains.rst``).
+(``r13_clock_chains.rst``). R14 was then routed: its figures are now the
+flow's own on the routed database with extracted parasitics, before the ECO,
+which did not finish within the session, and its DRC figure is the detailed
+router's markers (``r14_routed.rst``).
 
 Records:
 
@@ -70,6 +73,8 @@ Records:
   routing repaired against.
 * ``r13_clock_chains.rst``: clock gates and SRAMs on buffer chains of their
   own, five tree trials, and the tree on the corrected RTL.
+* ``r14_routed.rst``: the chained tree through detailed routing, the clock
+  nets that the router ran long, and three more tree trials.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.

@@ -42,14 +42,16 @@ Since R12 the tree stage hangs every clock gate and SRAM on a buffer chain
 of its own and splits each gate's flops into parts of at most 50 um, and the
 engine context's address register is one bit narrower, which makes the `rtl`
 check pass again (32ffba5). Trial R13 (761e2d3, R12's RTL) reached global
-routing with setup +0.6 ps and hold 7.2 ps and no overflow, so it was not
-routed further: at the tree's estimate no flop clock pin was over 60 ps of
-slew at SS and the port registers lay within -31.8 and +19.5 ps of their
-mean, but register skew was 108.1 ps, and with the global routes 21 clock
-pins read over 60 ps, because most leaf clock nets were routed on M2 to M4
-with detours (`runs/r13_clock_chains.rst`). On the corrected RTL, trial R14
-(d9e7f8a) read setup -23.2 ps and hold -4.7 ps at global routing. None of
-this has been through sign-off.
+routing with setup +0.6 ps and hold 7.2 ps and no overflow, and was not
+routed further (`runs/r13_clock_chains.rst`). Trial R14 (d9e7f8a, the
+corrected RTL) read setup -23.2 ps and hold -4.7 ps at global routing and
+was routed. Extracted before its ECO, it reads setup -14.7 ps at SS, hold
+-26.2 ps at FF, 159 pins over the slew limit, and a register skew of
+186.9 ps at SS against 112.5 ps at the tree's estimate. A few clock nets
+were routed two to four times their length, among them gate chains whose
+last buffer the placer moved off the forest store SRAMs
+(`runs/r14_routed.rst`). R14's ECO, which routes only the nets that it
+changed, did not finish within the session, so R14 has no sign-off verdict.
 
 ## Targets and results
 
