@@ -92,7 +92,7 @@ so it sees neither detour.
 Tree trials beside the route
 ----------------------------
 
-Three trials of the tree stage ran on R14's placement at 3 threads, read at
+Four trials of the tree stage ran on R14's placement at 3 threads, read at
 the tree's estimate before repair. None was kept.
 
 ===== ============================================ ======== ============ ========== ============
@@ -118,3 +118,52 @@ widened the free flops from 48 to 71 ps. Trial 8 was taken through the
 tree's repair at 4 threads: setup -26.7 ps (R14: -10.7 ps), with the clone
 enables of engine 2's context gate at -223 ps before repair, and 12,002
 hold buffers (R14: 11,840). It was stopped before global routing.
+
+Trial 9 kept R14's tree and placed each chain's buffers along a shortest
+path round the SRAMs and their halos, on a 5 um grid, measuring the chain by
+that path. Between consecutive chain buffers (and the gate or SRAM at the
+end), the steps longer than 60 um fell from 18 to 9 of about 570, and the
+steps whose path with the horizontal leg first crosses an SRAM from 133 to
+68. The gate errors stayed at -25.7 to +78.6 ps, since the tree's estimate
+counts every chain as straight M5 wire either way. A global route of its
+tree, without repair, was started to compare the routed lengths of the clock
+nets with R14's. It was stopped unfinished, because it starved the ECO's
+route of memory, so this trial was not judged at global routing.
+
+ECO
+---
+
+The ECO read the routed database with its extracted parasitics at SS and FF.
+Setup repair to its 15 ps margin ended at +9.6 ps with three endpoints
+below the margin (RSZ-0062), and hold repair added 4,032 buffers to its
+16 ps margin. It changed 4,179 cells and 8,307 nets. Commit a1f93e6 then
+took the wires off those nets only and routed them. The router's first pass
+still covered the whole die. It took about 70 minutes at 8 threads, with a
+trial at 3 threads beside it for most of that time, held up to 47 GB, and
+ended with 15,950 violations, against the full route's 49,507. R12's ECO,
+which routed every wire again, took 6,279 s for the whole stage. So far,
+routing only the changed nets has saved neither memory nor time on this
+block.
+
+When the session had to end, the second pass had run 22 minutes and stood
+at 40% with 12,836 violations, so the ECO was stopped unfinished.
+
+Not run
+-------
+
+R14's ECO did not finish, so its final stage, GDS, views, the project's own
+checks and the sign-off run (with ``--record``) were not reached, and there
+is no sign-off verdict, no figure after the ECO and no new
+``runs/signoff.csv``. Clock-pin slew and port skew at TT and FF were not
+read. Trial 9 was not taken to global routing. The figures above are the
+flow's own and scratch scripts', not sign-off's.
+
+Next
+----
+
+Clock routes must stay near their length before the block is routed again.
+Chains must be placed round the SRAMs, and gates west of the forest stores
+need sources on their own side. Every clock net's global route should be
+measured against its half-perimeter before detailed routing, and the spread
+judged with the global routes' parasitics rather than the tree's M5
+estimate.
