@@ -145,8 +145,8 @@ which routed every wire again, took 6,279 s for the whole stage. So far,
 routing only the changed nets has saved neither memory nor time on this
 block.
 
-When the session had to end, the second pass had run 22 minutes and stood
-at 40% with 12,836 violations, so the ECO was stopped unfinished.
+When the session had to end, the second pass had run 28 minutes and stood
+at 50% with 12,836 violations, so the ECO was stopped unfinished.
 
 Not run
 -------
