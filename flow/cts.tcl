@@ -141,6 +141,7 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+stamp "register tree"
 
 # the delay chain that the tree builder put ahead of the register tree balanced it against the gate tree
 set register_root [$block findNet $register_tree_net]
@@ -297,8 +298,138 @@ set chains {}
 set chain_master [[ord::get_db] findMaster $chain_buffer]
 set chain_end_master [[ord::get_db] findMaster $clock_root_buffer]
 
+# paths round the srams
+# a chain that ran straight over the forest store srams had its last buffer legalized off their far
+# edge, and the wire to it was routed 195 um long for a 57 um step (run R14); chains follow a shortest
+# path round the srams and their halos on a grid of chain_grid um, and are measured along it
+set chain_grid_dbu [expr {int($chain_grid * $dbu)}]
+set die [$block getDieArea]
+set grid_columns [expr {[$die xMax] / $chain_grid_dbu + 1}]
+set grid_rows [expr {[$die yMax] / $chain_grid_dbu + 1}]
+set halo_dbu [expr {int($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set i 0} {$i < $grid_columns} {incr i} {
+    set cx [expr {($i + 0.5) * $chain_grid_dbu}]
+    if {$cx < [$box xMin] - $halo_dbu || $cx > [$box xMax] + $halo_dbu} {
+      continue
+    }
+    for {set j 0} {$j < $grid_rows} {incr j} {
+      set cy [expr {($j + 0.5) * $chain_grid_dbu}]
+      if {$cy >= [$box yMin] - $halo_dbu && $cy <= [$box yMax] + $halo_dbu} {
+        set ::blocked($i,$j) 1
+      }
+    }
+  }
+}
+
+proc grid_cell {x y} {
+  list [expr {int($x / $::chain_grid_dbu)}] [expr {int($y / $::chain_grid_dbu)}]
+}
+
+# steps from every free cell to the sink's cell, kept for each sink
+proc sink_field {sx sy} {
+  lassign [grid_cell $sx $sy] si sj
+  set name ::field_${si}_$sj
+  if {[array exists $name]} {
+    return $name
+  }
+  upvar #0 $name steps
+  set steps($si,$sj) 0
+  set queue [list $si $sj]
+  set head 0
+  while {$head < [llength $queue]} {
+    set i [lindex $queue $head]
+    set j [lindex $queue [expr {$head + 1}]]
+    incr head 2
+    set next [expr {$steps($i,$j) + 1}]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $::grid_columns || $nj >= $::grid_rows ||
+          [info exists steps($ni,$nj)] || [info exists ::blocked($ni,$nj)]} {
+        continue
+      }
+      set steps($ni,$nj) $next
+      lappend queue $ni $nj
+    }
+  }
+  return $name
+}
+
+# steps from a start cell, which may sit in a halo itself
+proc start_steps {name i j} {
+  upvar #0 $name steps
+  if {[info exists steps($i,$j)]} {
+    return $steps($i,$j)
+  }
+  set best ""
+  foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+    set key "[expr {$i + $di}],[expr {$j + $dj}]"
+    if {[info exists steps($key)] && ($best eq "" || $steps($key) + 1 < $best)} {
+      set best [expr {$steps($key) + 1}]
+    }
+  }
+  return $best
+}
+
+# length in um of the path from a start to a sink round the srams
+proc around {x y sx sy} {
+  set name [sink_field $sx $sy]
+  set steps [start_steps $name {*}[grid_cell $x $y]]
+  set straight [distance $x $y $sx $sy]
+  if {$steps eq ""} {
+    return $straight
+  }
+  expr {max($straight, $steps * $::chain_grid)}
+}
+
+# places on the path round the srams, a fraction of the way from the start to the sink
+proc path_place {x y sx sy fraction} {
+  set name [sink_field $sx $sy]
+  upvar #0 $name steps
+  lassign [grid_cell $x $y] i j
+  set total [start_steps $name $i $j]
+  if {$total eq "" || $total == 0} {
+    return [list [expr {int($x + ($sx - $x) * $fraction)}] [expr {int($y + ($sy - $y) * $fraction)}]]
+  }
+  set wanted [expr {int(round($total * $fraction))}]
+  set taken 0
+  if {![info exists steps($i,$j)]} {
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set key "[expr {$i + $di}],[expr {$j + $dj}]"
+      if {[info exists steps($key)] && $steps($key) + 1 == $total} {
+        set i [expr {$i + $di}]
+        set j [expr {$j + $dj}]
+        break
+      }
+    }
+    set taken 1
+  }
+  if {$wanted == 0} {
+    return [list $x $y]
+  }
+  while {$taken < $wanted && $steps($i,$j) > 0} {
+    # straight runs first, so that a path turns as seldom as it can
+    set here $steps($i,$j)
+    foreach {di dj} [expr {abs($sx - $x) >= abs($sy - $y) ? {1 0 -1 0 0 1 0 -1} : {0 1 0 -1 1 0 -1 0}}] {
+      set key "[expr {$i + $di}],[expr {$j + $dj}]"
+      if {[info exists steps($key)] && $steps($key) == $here - 1} {
+        set i [expr {$i + $di}]
+        set j [expr {$j + $dj}]
+        break
+      }
+    }
+    incr taken
+  }
+  list [expr {int(($i + 0.5) * $::chain_grid_dbu)}] [expr {int(($j + 0.5) * $::chain_grid_dbu)}]
+}
+
 proc chain_floor {x y sx sy} {
-  expr {max(1, int(ceil([distance $x $y $sx $sy] / $::chain_segment)))}
+  expr {max(1, int(ceil([around $x $y $sx $sy] / $::chain_segment)))}
 }
 
 proc unchain {name} {
@@ -328,7 +459,7 @@ proc chain {name sink source count {start ""}} {
   for {set index 0} {$index < $count} {incr index} {
     set master [expr {$index == $count - 1 ? $last : $::chain_master}]
     set inst [odb::dbInst_create $block $master "${name}_chain$index"]
-    $inst setLocation [expr {$x + ($sx - $x) * $index / $count}] [expr {$y + ($sy - $y) * $index / $count}]
+    $inst setLocation {*}[path_place $x $y $sx $sy [expr {double($index) / $count}]]
     $inst setPlacementStatus PLACED
     [lindex [pins_of $inst 0] 0] connect $net
     set net [odb::dbNet_create $block "${name}_chain${index}_clk"]
@@ -379,7 +510,7 @@ proc choose_source {taps port_net x y wanted hung} {
     set length 1e30
     foreach point $points {
       lassign $point tx ty
-      set here [distance $tx $ty $x $y]
+      set here [around $tx $ty $x $y]
       if {$here < $length} {
         set length $here
         set start $point
@@ -546,7 +677,7 @@ proc balance_gates {register_root {apply 1}} {
     if {$wanted < [chain_floor $x $y $sx $sy] && $error > 0.5 * $chain_buffer_ps &&
         [dict exists $clock_pins $head] && [dict exists $clock_pins $sink]} {
       set arrival [dict get $clock_pins $sink]
-      set beyond [expr {$arrival - [dict get $clock_pins $head] - [chain_delay $count [distance $x $y $sx $sy]]}]
+      set beyond [expr {$arrival - [dict get $clock_pins $head] - [chain_delay $count [around $x $y $sx $sy]]}]
       rechain $name $taps $port_net [expr {$arrival - $error - $beyond}] hung
       incr moved
     } elseif {$wanted != $count} {
@@ -573,6 +704,7 @@ proc balance {register_root} {
   }
 }
 balance $register_root
+stamp "gate chains"
 
 # register tree delay
 # gates whose subtrees are long and whose chains start far out at the port still arrive late; the
@@ -705,6 +837,8 @@ foreach name $sram_clocks {
     $name $input_slack $output_slack $arrival $wanted $earliest $count [$source getName]]
 }
 
+stamp "sram chains"
+
 # legal placement of the tree
 global_connect
 detailed_placement
@@ -721,4 +855,5 @@ report_clock_skew > $build/clock_tree_skew.rpt
 report_clock_latency > $build/clock_tree_latency.rpt
 report_timing_summary $build/clock_tree_timing.rpt
 
+stamp "placement"
 write_db $build/clock_tree.odb

@@ -12,11 +12,14 @@ set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_timing_summary $build/cts_before_repair.rpt
+stamp "read"
 
 # setup at ss and hold at ff, in one session
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+stamp "setup repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+stamp "hold repair"
 global_connect
 
 detailed_placement
@@ -31,4 +34,5 @@ report_cell_usage -verbose -file $build/cts_cells.rpt
 report_design_area
 check_slvt_share
 
+stamp "placement"
 write_db $build/cts.odb

@@ -41,6 +41,7 @@ buffer_far_loads $far_slew_margin eco
 
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+stamp "repair"
 
 # only new and resized cells move
 set moved {}
@@ -121,6 +122,7 @@ if {[dict size $touched]} {
     route_eco $build
   }
 }
+stamp "route"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {

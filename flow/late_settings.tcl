@@ -22,6 +22,8 @@ set gate_clone_span 50.0
 # the two port buffers, port_source_ps
 set chain_buffer BUFx4_ASAP7_75t_L
 set chain_segment 45.0
+# chains are laid on paths round the srams and their halos, on a grid of chain_grid um
+set chain_grid 5.0
 set chain_buffer_ps 26.0
 set port_source_ps 40.0
 set balance_passes 4

@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
+# elapsed seconds of the stage at each of its steps, for the run records
+set stage_start [clock seconds]
+proc stamp {step} {
+  puts [format "step %s at %d s" $step [expr {[clock seconds] - $::stage_start}]]
+}
+
 # from the clock tree on, setup is repaired at ss and hold at ff in one session;
 # the srams have one typical view, which both corners read
 proc read_libraries {{corners ss}} {

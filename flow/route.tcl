@@ -16,11 +16,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+stamp "scan enable repaired"
 detailed_placement
 check_placement -verbose
 
 # global route, which must not overflow
 global_route -verbose -congestion_report_file [file normalize $build/route_congestion.rpt]
+stamp "global route"
 estimate_parasitics -global_routing
 report_timing_summary $build/route_global_timing.rpt
 
@@ -32,9 +34,12 @@ repair_design
 buffer_far_loads $route_far_slew_margin route
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $build/route_congestion_repair.rpt]
+stamp "electrical repair"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+stamp "setup repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+stamp "hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $build/route_congestion_timing.rpt]
@@ -43,4 +48,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_timing_summary $build/route_repaired_timing.rpt
 check_slvt_share
+stamp "incremental route"
 write_db $build/route_global.odb

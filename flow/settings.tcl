@@ -63,9 +63,13 @@ set band_height 28.0
 
 # pins
 set signal_layers {M2 M7}
-# the clock tree is built and its gates placed against m5 wire; on m4 as well, one level-5 net of
-# run R7 read 179 ps to its next buffer at global route
-set clock_layers {M5 M7}
+# the clock tree is built and its gates placed against m5 wire. on m5 to m7 a clock net has m6 as its
+# only horizontal layer, which the srams' crossings and the feedthrough band fill: in run R14 the
+# global router sent 22 clock nets round them at over twice their half-perimeter (a 57 um step of a
+# gate chain took 204 um), and the routed register skew rose from 112.5 to 186.9 ps. with m4 as well,
+# the global routes of R14's database read 122.0 ps at ss against 135.1 ps (scratch trial); on m4 one
+# level-5 net of run R7 read 179 ps to its next buffer at global route
+set clock_layers {M4 M7}
 # 265 feedthrough pins at two tracks need 34 um of m6 alone, so they alternate with m4 inside the band
 set pin_layers_horizontal {M4 M6}
 # a pair of feedthrough pins, one on m6 and one on m4, every 0.192 um (three m6 and four m4 tracks)
