@@ -80,7 +80,7 @@ proc split_loads {loads} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set limit [expr {$::gate_clone_span * $::dbu}]
-  if {($width <= $limit && $height <= $limit) || [llength $loads] < 2} {
+  if {($width <= $limit && $height <= $limit && [llength $loads] <= $::gate_clone_flops) || [llength $loads] < 2} {
     return [list $loads]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -162,6 +162,86 @@ foreach delay $delays {
   odb::dbNet_destroy $net
 }
 puts "[llength $delays] delay buffers removed ahead of the register tree"
+# the builder's other delay buffers balanced the gates' subtrees, which are taken out below
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf* [$inst getName]]} {
+    continue
+  }
+  set input [[lindex [pins_of $inst 0] 0] getNet]
+  set output [output_net $inst]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "$bypassed other delay buffers of the builder removed"
+
+# flat gates
+# the builder hung a subtree of its own under every gate, which took 45 to 56 ps from the gate to its
+# flops against about 33 ps under a leaf buffer of the register tree (run R14), and left gates up to
+# 80 ps late; every gate now drives its flops itself, sized by their count, so that a gate and its
+# flops take about what a leaf buffer and its flops take. the subtree's buffers and dummy loads go
+proc under_net {net} {
+  set sinks {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending next]
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend buffers $inst
+        if {[output_net $inst] ne "NULL"} {
+          lappend pending [output_net $inst]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $sinks $buffers
+}
+
+set flattened 0
+set gate_count 0
+foreach gate [lmap inst [$block getInsts] { expr {[is_gate $inst] ? $inst : [continue]} }] {
+  set gclk [output_net $gate]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  lassign [under_net $gclk] sinks buffers
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $gclk} {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+  }
+  foreach inst $buffers {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr flattened
+  }
+  foreach {limit master} $gate_masters {
+    if {[llength $sinks] <= $limit} {
+      break
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  incr gate_count
+}
+puts "$gate_count gates drive their flops themselves; $flattened buffers of their subtrees removed"
 
 # arrivals in ps at the slow corner, by pin
 proc arrivals {pattern} {
@@ -290,10 +370,11 @@ proc register_groups {register_root clock_pins} {
 }
 
 # chains
-# every clock gate and sram hangs on a chain of clock buffers of its own, whose first buffer sits at
-# the driver of a register tree net and whose length sets the gate's arrival; each chain loads the
-# register tree with one buffer input, so the tree keeps the builder's balance. a chain keeps one
-# buffer in every chain_segment of its length, for the slew at its end
+# every sram hangs on a chain of clock buffers of its own, whose first buffer sits at the driver of a
+# register tree net and whose length sets the sram's arrival; each chain loads the register tree with
+# one buffer input, so the tree keeps the builder's balance. a chain keeps one buffer in every
+# chain_segment of its length, for the slew at its end
+
 set chains {}
 set chain_master [[ord::get_db] findMaster $chain_buffer]
 set chain_end_master [[ord::get_db] findMaster $clock_root_buffer]
@@ -552,68 +633,17 @@ lassign [register_groups $register_root $clock_pins] free gated
 set target [mean $free]
 puts [format "register tree mean arrival %.1f ps over %d flops" $target [llength $free]]
 set taps [tree_taps $register_root $clock_pins [arrivals {clkbuf_*/A}]]
-
-# each gate wants its flops' middle at the free flops' mean; the gates with most flops choose first
 set hung {}
 set old_nets {}
-set nested 0
-set order [lsort -integer -decreasing -index 1 [lmap {gate times} $gated { list $gate [llength $times] }]]
-foreach entry $order {
-  set gate [lindex $entry 0]
-  set pin [$gate findITerm CLK]
-  set old_net [$pin getNet]
-  # a gate behind another gate keeps its place, since a chain would bypass the outer gate
-  if {[gate_of $old_net] ne ""} {
-    incr nested
-    continue
-  }
-  set offset [expr {[centre [dict get $gated $gate]] - [dict get $clock_pins $pin]}]
-  lassign [$gate getLocation] x y
-  lassign [choose_source $taps $port_net $x $y [expr {$target - $offset}] $hung] net time count start
-  dict incr hung $net
-  $pin disconnect
-  lappend old_nets $old_net
-  chain [$gate getName] $pin $net $count $start
-}
-puts "$nested gates behind other gates left in place"
 
-# the gate tree now drives nothing but the tree builder's dummy loads
-set removed 0
-set gone {}
-set pending [lsort -unique $old_nets]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {[dict exists $gone $net]} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }]
-  set dummies [lmap inst $loads { expr {[is_buffer $inst] && [output_net $inst] eq "NULL" ? $inst : [continue]} }]
-  if {[llength $dummies] != [llength $loads] || [llength [$net getBTerms]]} {
-    continue
-  }
-  foreach inst $dummies {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  set source [driver $net]
-  dict set gone $net 1
-  odb::dbNet_destroy $net
-  if {$source ne "NULL" && [is_buffer [$source getInst]]} {
-    set inst [$source getInst]
-    set input [[lindex [pins_of $inst 0] 0] getNet]
-    odb::dbInst_destroy $inst
-    incr removed
-    lappend pending $input
-  }
-}
-puts "$removed buffers of the gate tree removed"
 
 # clock port fanout
-# the engines' context gates and others need arrivals that no tree net gives, so their chains start at
-# the port; on the port net alone 134 chains gave 115 fF and a 368 ps slew. the port drives a root
-# buffer, which drives one buffer for every port_fanout_limit loads, all beside the port
+# chains that start at the port share it: on the port net alone 134 chains gave 115 fF and a 368 ps
+# slew (an earlier tree that hung gates on chains). where more than port_fanout_limit loads remain,
+# the port drives a root buffer, which drives one buffer for every port_fanout_limit loads, all beside
+# the port
 set port_loads [lmap iterm [$port_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-if {[llength $port_loads] > 1} {
+if {[llength $port_loads] > $port_fanout_limit} {
   lassign [source_place $port_net] px py
   set port_master [[ord::get_db] findMaster $clock_root_buffer]
   set root [odb::dbInst_create $block $port_master clkport_root]
@@ -646,72 +676,159 @@ if {[llength $port_loads] > 1} {
   puts "[llength $port_loads] loads of the clock port behind clkport_root and $groups port buffers"
 }
 
-# chain lengths
-# each pass measures every gate's flops and moves the middle of their arrivals to the free flops' mean
-# by whole buffers; a gate that is late with its shortest chain moves to an earlier source, aimed by
-# what its chain took beyond the delay model
-proc balance_gates {register_root {apply 1}} {
-  global chains chain_buffer_ps hung port_net
-  set clock_pins [arrivals {*/CLK *_chain0/A clkbuf_*/A}]
-  set taps [tree_taps $register_root $clock_pins $clock_pins]
-  lassign [register_groups $register_root $clock_pins] free gated
-  set target [mean $free]
-  set changed 0
-  set moved 0
-  set errors {}
-  dict for {gate times} $gated {
-    set name [$gate getName]
-    if {![dict exists $chains $name]} {
+# leaf balance
+# every clock gate and every leaf buffer of the register tree drives flops; each is a group whose
+# arrival is the middle of its flops'. a group earlier than the target gets pad buffers in series
+# ahead of its input, placed beside it, one for every pad_ps that it is early, so that no wire grows;
+# groups later than the target stay as they are. the target is the pad_target quantile of the groups'
+# arrivals, so that the few latest groups do not set every other group's insertion
+proc leaf_groups {} {
+  set clock_pins [arrivals */CLK]
+  set groups {}
+  set other {}
+  dict for {iterm time} $clock_pins {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [is_gate $inst] || [[$inst getMaster] isBlock]} {
       continue
     }
-    lassign [dict get $chains $name] sink source count start
-    set error [expr {[centre $times] - $target}]
-    lappend errors $error
-    if {!$apply} {
+    set source [driver [$iterm getNet]]
+    if {$source eq "NULL"} {
       continue
     }
-    lassign $start x y
-    lassign [sink_place $sink] sx sy
-    set wanted [expr {$count - int(round($error / $chain_buffer_ps))}]
-    set head [[[ord::get_db_block] findInst "${name}_chain0"] findITerm A]
-    if {$wanted < [chain_floor $x $y $sx $sy] && $error > 0.5 * $chain_buffer_ps &&
-        [dict exists $clock_pins $head] && [dict exists $clock_pins $sink]} {
-      set arrival [dict get $clock_pins $sink]
-      set beyond [expr {$arrival - [dict get $clock_pins $head] - [chain_delay $count [around $x $y $sx $sy]]}]
-      rechain $name $taps $port_net [expr {$arrival - $error - $beyond}] hung
-      incr moved
-    } elseif {$wanted != $count} {
-      unchain $name
-      if {[chain $name $sink $source $wanted $start] != $count} {
-        incr changed
+    set inst [$source getInst]
+    set name [$inst getName]
+    if {![dict exists $groups $name] && ![dict exists $other $name]} {
+      # flops of the other clocks are no group of this tree
+      if {[clock_port [[group_input $inst] getNet]] ne "clk"} {
+        dict set other $name 1
       }
     }
-  }
-  set free_spread [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]
-  puts [format "target %.1f ps, free flops over %.1f ps, gate error %.1f to %.1f ps, %d chains changed, %d moved" \
-    $target $free_spread [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $changed $moved]
-  if {!$apply} {
-    return [list 0 [tcl::mathfunc::max {*}$errors]]
-  }
-  return [expr {$changed + $moved}]
-}
-
-proc balance {register_root} {
-  for {set pass 0} {$pass < $::balance_passes} {incr pass} {
-    if {![balance_gates $register_root]} {
-      break
+    if {![dict exists $other $name]} {
+      dict lappend groups $name $time
     }
   }
+  return $groups
 }
-balance $register_root
-stamp "gate chains"
+
+proc group_input {inst} {
+  if {[is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  lindex [pins_of $inst 0] 0
+}
+
+proc quantile {values fraction} {
+  set values [lsort -real $values]
+  lindex $values [expr {min([llength $values] - 1, int($fraction * [llength $values]))}]
+}
+
+proc leaf_figures {groups fraction} {
+  set middles [lmap {name times} $groups { centre $times }]
+  set latest [lrange [lsort -real -decreasing -index 1 [lmap {name times} $groups { list $name [centre $times] [llength $times] }]] 0 5]
+  puts "latest groups: [join [lmap entry $latest { format {%s %.1f ps (%d)} {*}$entry }] {, }]"
+  set all [concat {*}[dict values $groups]]
+  puts [format "%d leaf groups, middles %.1f to %.1f ps (quantile %.2f at %.1f ps), flops %.1f to %.1f ps" \
+    [llength $middles] [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $fraction \
+    [quantile $middles $fraction] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+}
+
+set pads {}
+proc set_pads {name count} {
+  global pads pad_master
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [group_input $inst]
+  set have [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
+  if {$count == $have} {
+    return 0
+  }
+  # take the old pads out
+  if {$have} {
+    set first [$block findInst "${name}_pad0"]
+    set source [[lindex [pins_of $first 0] 0] getNet]
+    $input disconnect
+    for {set index 0} {$index < $have} {incr index} {
+      set pad [$block findInst "${name}_pad$index"]
+      set net [output_net $pad]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+    }
+    $input connect $source
+  }
+  set source [$input getNet]
+  lassign [$inst getLocation] x y
+  $input disconnect
+  set net $source
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $pad_master "${name}_pad$index"]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [lindex [pins_of $pad 0] 0] connect $net
+    set net [odb::dbNet_create $block "${name}_pad${index}_clk"]
+    [lindex [pins_of $pad 1] 0] connect $net
+  }
+  $input connect $net
+  dict set pads $name $count
+  return 1
+}
+
+set pad_master [[ord::get_db] findMaster $pad_buffer]
+# a group later than the target, with no pads, moves its input to a register tree net within
+# hoist_reach um of it whose loads see the clock early enough, the latest such; at most hoist_limit
+# groups move onto one net, so that no tree net is loaded much beyond what the builder sized it for
+set hoisted {}
+proc hoist {name error} {
+  global taps hoisted hoist_limit hoist_reach
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [group_input $inst]
+  if {![dict exists $::clock_pins $input]} {
+    return 0
+  }
+  set now [dict get $::clock_pins $input]
+  lassign [$inst getLocation] x y
+  set wanted [expr {$now + $error}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net time points
+    if {$time > $wanted || $net eq [$input getNet] || [string match *_pad*_clk [$net getName]] ||
+        ([dict exists $hoisted $net] && [dict get $hoisted $net] >= $hoist_limit)} {
+      continue
+    }
+    lassign [lindex $points 0] tx ty
+    if {[distance $tx $ty $x $y] > $hoist_reach} {
+      continue
+    }
+    if {$best eq "" || $time > [lindex $best 1]} {
+      set best [list $net $time]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  dict incr hoisted [lindex $best 0]
+  return 1
+}
+set groups [leaf_groups]
 
 # register tree delay
-# gates whose subtrees are long and whose chains start far out at the port still arrive late; the
-# register tree then starts behind root buffers in series until they can be met, and the chains
-# are balanced again
-set late [lindex [balance_gates $register_root 0] 1]
-set delays [expr {min($register_delay_limit, int(round($late / $register_delay_ps)))}]
+# the builder's delay buffers ahead of the register tree balanced it against the gates' subtrees, which
+# are gone; root buffers in series ahead of the register tree now bring its groups' median to the
+# gates' median, where the gates are later
+set gate_middles {}
+set leaf_middles {}
+dict for {name times} $groups {
+  if {[is_gate [$block findInst $name]]} {
+    lappend gate_middles [centre $times]
+  } else {
+    lappend leaf_middles [centre $times]
+  }
+}
+set behind [expr {[quantile $gate_middles 0.5] - [quantile $leaf_middles 0.5]}]
+set delays [expr {max(0, min($register_delay_limit, int(round($behind / $register_delay_ps))))}]
+puts [format "gates' median %.1f ps after the register tree's: %d root buffers ahead of the register tree" $behind $delays]
 if {$delays > 0} {
   set input [lindex [pins_of $register_buffer 0] 0]
   set feed [$input getNet]
@@ -726,9 +843,40 @@ if {$delays > 0} {
     [lindex [pins_of $inst 1] 0] connect $feed
   }
   $input connect $feed
-  puts [format "gates up to %.1f ps late: %d root buffers ahead of the register tree" $late $delays]
-  balance $register_root
+  set groups [leaf_groups]
 }
+leaf_figures $groups $pad_target
+set target [quantile [lmap {name times} $groups { centre $times }] $pad_target]
+for {set pass 0} {$pass < $pad_passes} {incr pass} {
+  set changed 0
+  set clock_pins [arrivals {*/CLK clkbuf_*/A *_pad0/A}]
+  set taps [tree_taps $register_root $clock_pins $clock_pins]
+  dict for {name times} $groups {
+    set have [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
+    # a group moves only when it is off by more than pad_hysteresis of a pad, so that groups whose
+    # pads move their neighbours do not swing from pass to pass
+    set error [expr {$target - [centre $times]}]
+    if {abs($error) < $pad_hysteresis * $pad_ps} {
+      continue
+    }
+    # a late group with no pads moves up one level of the tree: its input goes to the net ahead of
+    # the buffer that drives it, if that buffer is one of the register tree's or the gate tree's
+    if {$error < 0 && $have == 0} {
+      incr changed [hoist $name $error]
+      continue
+    }
+    set count [expr {max(0, $have + int(round($error / $pad_ps)))}]
+    incr changed [set_pads $name $count]
+  }
+  set groups [leaf_groups]
+  puts [format "pass %d: target %.1f ps, %d groups changed, %d pads" $pass $target $changed \
+    [tcl::mathop::+ 0 {*}[dict values $pads]]]
+  leaf_figures $groups $pad_target
+  if {!$changed} {
+    break
+  }
+}
+stamp "leaf balance"
 
 # sram clock chains
 # each sram is first timed at the earliest flop that launches one of its inputs. it stays that late,
@@ -846,7 +994,7 @@ check_placement -verbose
 check_supplies
 
 # tree figures with propagated clocks, before the port budgets are taken from it
-balance_gates $register_root 0
+leaf_figures [leaf_groups] $pad_target
 foreach name $sram_clocks {
   puts [format "%s clocked at %.1f ps against %.1f ps wanted" $name [sram_arrival $name] [dict get $sram_wanted $name]]
 }

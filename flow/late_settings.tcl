@@ -11,12 +11,27 @@ set gate_tap_ps_per_um 0.6
 # in run R4, 27 gates and three srams hung on one level-3 net with their own wires gave it 174 fF and
 # a 207 ps slew, and put its flops 60 to 100 ps behind the rest
 set gate_tap_limit 16
-# root buffers that the register tree may start behind, for gates that no chain brings early enough
+# root buffers that the register tree may start behind, where the gates' groups are later than its own
 set register_delay_ps 25.0
-set register_delay_limit 4
-# a gate's flops are split until each part spans at most this both ways, and each part gets a clone
-set gate_clone_span 50.0
-# gates and srams hang on chains of their own, with a buffer at least every chain_segment um. a chain
+set register_delay_limit 8
+# a gate's flops are split until each part spans at most gate_clone_span both ways and holds at most
+# gate_clone_flops, about what the tree builder gives a leaf buffer, and each part gets a clone
+set gate_clone_span 25.0
+set gate_clone_flops 16
+# a gate drives its flops itself, sized by their count: up to 6 flops, up to 12, more
+set gate_masters {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
+# groups earlier than the pad_target quantile of the leaf groups get a pad buffer for every pad_ps
+# that they are early; a group moves only when it is off by more than pad_hysteresis of a pad
+set pad_buffer BUFx2_ASAP7_75t_L
+set pad_ps 20.0
+set pad_hysteresis 0.6
+set pad_target 0.98
+set pad_passes 6
+# a group later than the target moves onto an earlier register tree net whose driver is within
+# hoist_reach um, at most hoist_limit groups a net
+set hoist_limit 2
+set hoist_reach 30.0
+# srams hang on chains of their own, with a buffer at least every chain_segment um. a chain
 # is estimated at chain_buffer_ps a buffer and gate_tap_ps_per_um a micron at ss, as chains of one to
 # four buffers over 41 to 164 um read on a first trial of the tree; chains from the port start behind
 # the two port buffers, port_source_ps
@@ -26,7 +41,6 @@ set chain_segment 45.0
 set chain_grid 5.0
 set chain_buffer_ps 26.0
 set port_source_ps 40.0
-set balance_passes 4
 # loads of each buffer beside the clock port
 set port_fanout_limit 16
 # setup slack that an sram's read and write paths keep at the tree, before repair
