@@ -62,6 +62,8 @@ foreach lib $synth_libs {
 abc -script [file join [file dirname [info script]] abc.script] -D $clock_period_ps \
   -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
 splitnets
+# sort by name, as splitnets adds wires in address order and the buffers would differ from run to run
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
