@@ -753,53 +753,55 @@ pins are its M9 straps.
 Clock tree
 ----------
 
-The ``clk`` register tree is one H-tree of ``BUFx12f`` buffers, with ``BUFx8``
-at the leaves, over every flop that no clock gate drives. It is rooted at a
-``BUFx12f`` in the middle of the core and has eight levels down to about
-1,150 leaf nets (1,151 leaf buffers over 9,571 flops in trial R13). Its
-wires are estimated on M5 (19 ohm/um), and the flow gives clock nets M5 to
-M7. The global router keeps only the inner nets there: in trial R13 most
-leaf nets, which drive registers, were routed on M2 to M4.
+The tree builder builds every ``clk`` tree: the register tree, an H-tree of
+``BUFx12f`` buffers with ``BUFx8`` at about 1,180 leaf buffers over the 9,571
+flops that no clock gate drives, and the tree over the clock gates. Its wires
+are estimated on M5 (19 ohm/um). The flow gives clock nets M4 to M7: on M5 to
+M7 a clock net had M6 as its only horizontal layer, which the SRAMs' crossings
+and the feedthrough band fill, and in run R14 the global router sent 22 inner
+clock nets round them at over twice their half-perimeter. The global router
+keeps only the inner nets on those layers; leaf nets, which drive registers,
+route as signals, mostly on M2 to M4.
 
-The register tree and the gated branches are built apart, so that no gate or
-SRAM loads the tree's inner nets after the builder has balanced them. Before
-the tree is built, the flops of each clock gate are split in halves across
-the wider side until every part spans at most 50 um both ways, and each part
-gets a clone of the gate in its middle. The tree builder then gives each
-gate's part a subtree of its own.
+Before the tree is built, the flops of each clock gate are split in halves
+across the wider side until every part spans at most 25 um both ways and
+holds at most 16 flops, about what the builder gives a leaf buffer, and each
+part gets a clone of the gate in its middle. After the tree is built, the
+buffers that the builder put under each gate and its delay buffers are taken
+out: every gate drives its flops itself, as an ``ICGx2`` (up to 6 flops),
+``ICGx3`` (up to 12) or ``ICGx4``, so that a gate and its flops take about
+what a leaf buffer and its flops take. The builder's subtrees under the gates
+had taken 45 to 56 ps from gate to flops against about 33 ps under a leaf
+buffer, and left gates up to 80 ps late (run R14).
 
-Each gate and each SRAM clock pin hangs on a chain of ``BUFx4`` clock
-buffers of its own. The first buffer of a chain sits beside the driver of a
-register tree net, or beside one of the tree buffers that the net drives, so
-that the chain loads the tree with one buffer input. A chain keeps at least
-one buffer every 45 um, for the slew at its end (60.7 ps at worst at SS on
-the gates' clock pins in trial R13, at the tree's estimate). A
-chain of n buffers over l um takes about 26n + 0.6l ps at SS. Each gate takes
-the source net whose arrival, plus its chain and its own subtree, puts the
-middle of its flops' arrivals at the mean arrival of the free flops; each net
-takes at most sixteen chains. Where no net is early enough, the chain starts
-at the clock port. The chain lengths are then corrected in passes from the
-measured arrivals, and a gate that stays late with its shortest chain moves
-to an earlier source. If gates are still late, the register tree starts
-behind up to four more ``BUFx12f`` in series, so that chains from the port can
-meet it. The ``clk`` port drives one ``BUFx12f``, which drives a ``BUFx12f``
-for every 16 loads beside the port: the register tree and the chains that
-start there.
-
-The gate's enable then has one period less the gate's lead, about 150 ps,
-which makes the enable paths of the peel lanes and engines the tightest of
-the gated logic. The tree builder's own gate tree balanced these branches
-from its estimates and left the gated flops up to 350 ps ahead of the others,
-and gates hung on the register tree's nets loaded it after its balance, so
-that in trial R7 the flops spread 139 ps at the tree's estimate (320 to
-459 ps), against the 80 ps that the register tree may spread at SS.
+Every gate and every leaf buffer is then one leaf group, whose arrival is the
+middle of its flops' arrivals. The target is the 0.98 quantile of the groups'
+arrivals, so that the few latest groups do not set every other group's
+insertion. A group earlier than the target gets ``BUFx2`` pad buffers in
+series ahead of its input, placed beside it, one for every 20 ps that it is
+early, so that no wire grows. A group later than the target, with no pads,
+moves its input to the register tree net within 30 um of it whose loads see
+the clock early enough, the latest such net, with at most two groups moved
+onto one net. The passes repeat on the measured arrivals until no group is
+off by more than 12 ps. If the gates' median is later than the register
+tree's, the register tree starts behind up to eight ``BUFx12f`` in series.
+In run R15, at the tree's estimate after legalization, the flops spread
+36.7 ps at SS (373.5 to 410.1 ps) with 3,721 pads, where the gate chains of
+R14 spread 112.5 ps; 138 flop clock pins read over 60 ps of slew at SS, the
+worst 68.3 ps, behind gates that drive 16 flops. The balance is computed
+from placement estimates: on fresh global routes of R15's repaired database
+the same flops spread 153.2 ps, the gated engine context flops latest, behind
+the long leaf nets of the gate tree.
 
 Each SRAM clock pin is first clocked at the earliest flop launching one of its
 inputs. The SRAM stays that late, so that the 50 ps of hold that its inputs
 need is not made worse by the tree, unless its read paths then keep less than
 60 ps of setup slack. It is then clocked earlier by what they lack, as far as
 its input paths keep the same 60 ps, since an earlier clock gives the read
-paths what it takes from the inputs. The SRAM's chain ends in a ``BUFx12f``,
+paths what it takes from the inputs. Each SRAM hangs on a chain of ``BUFx4``
+clock buffers of its own, whose first buffer sits beside the driver of a
+register tree net and which keeps a buffer every 45 um, laid on a path round
+the SRAMs and their halos. The SRAM's chain ends in a ``BUFx12f``,
 because its clock pin takes 25 fF. Hold repair at the fast corner adds the
 rest. The first plan fixed a lead of about 40 ps ahead of the launching
 flops. That lead was only a means, and it was withdrawn: what binds is setup

@@ -24,6 +24,8 @@ R11 0047644   placement, stopped           not read not read not read not run  n
 R12 7c2c82b   ECO, sign-off FAIL           -7.8     -0.0     11.7     0        0 router not read not read
 R13 761e2d3   global route, trial          +0.6     0.0      7.2      0        not run  not read 33,068
 R14 d9e7f8a   routed, ECO not finished     -14.7    -0.2     -26.2    0        0 router not read 33,031
+R15 d46abf2   global route, trial          -154.9   -65.1    -46.0    0        not run  not read 33,241
+R16 479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
 === ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -56,7 +58,13 @@ after repair, and their area the design area after the tree's repair
 (``r13_clock_chains.rst``). R14 was then routed: its figures are now the
 flow's own on the routed database with extracted parasitics, before the ECO,
 which did not finish within the session, and its DRC figure is the detailed
-router's markers (``r14_routed.rst``).
+router's markers (``r14_routed.rst``). R15 took the flat-gate tree of
+d46abf2 to global route on a placement from a synthesis that did not repeat
+R14's; its figures are the flow's own after repair, and its area the design
+area after the tree's repair. R16 is the flow of 479f1d7, whose synthesis
+repeats, through the tree's repair; its figures are the flow's own there
+(placement: -20.3 ps with ideal clocks), and its area the design area after
+the tree's repair (``r15_flat_tree.rst``).
 
 Records:
 
@@ -75,6 +83,8 @@ Records:
   own, five tree trials, and the tree on the corrected RTL.
 * ``r14_routed.rst``: the chained tree through detailed routing, the clock
   nets that the router ran long, and three more tree trials.
+* ``r15_flat_tree.rst``: flat clock gates and leaf groups padded to one
+  arrival, clock nets on M4 to M7, and the synthesis that did not repeat.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.

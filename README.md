@@ -53,6 +53,24 @@ last buffer the placer moved off the forest store SRAMs
 (`runs/r14_routed.rst`). R14's ECO, which routes only the nets that it
 changed, did not finish within the session, so R14 has no sign-off verdict.
 
+Since R14 the builder builds every clock tree, and the tree stage then
+flattens the gates: each gate clone (at most 16 flops in 25 um) drives its
+flops itself, and every leaf group, a gate or a leaf buffer with its flops,
+is padded to one target arrival; clock nets may take M4 to M7 (d46abf2,
+specification, "Clock tree"). Trial R15 (d46abf2) read a register skew of
+42.2 ps at SS after the tree's repair, at the tree's estimate, against
+112.5 ps for R14's chained tree. Its placement missed setup by 196.3 ps with
+ideal clocks, where R14's met it with 0.2 ps to spare, because synthesis does
+not repeat: four runs on the same inputs wrote four netlists, and global
+placement diverged from its first iteration. R15 reached
+global routing with no overflow, setup -154.9 ps and hold -46.0 ps after
+repair, and its tree read 153.2 ps of register skew on fresh global routes,
+so the balance made at the placement estimate does not hold there yet.
+Synthesis now sorts the design before its pass buffers and repeats (479f1d7);
+trial R16 of that commit placed at setup -20.3 ps with ideal clocks and
+read +12.4 ps of setup, 5.4 ps of hold and 44.3 ps of register skew after
+the tree's repair, not yet globally routed (`runs/r15_flat_tree.rst`).
+
 ## Targets and results
 
 | target | limit | measured | from |
