@@ -793,6 +793,24 @@ from placement estimates: on fresh global routes of R15's repaired database
 the same flops spread 153.2 ps, the gated engine context flops latest, behind
 the long leaf nets of the gate tree.
 
+The global route stage therefore balances the tree again on its own routes.
+The global router sends a few inner clock nets round congestion, mostly over
+the west forest store SRAMs, where M6 is the only horizontal clock layer: in
+R16 a gate tree net with a 174 um half-perimeter got 419 um and 202 ps where
+the estimate read 30 ps, and on a fresh global route of R16's repaired
+database, read by a scratch script, the flops spread 234.3 ps at SS. The
+stage first records every clock cell's input arrival with placement
+estimates, routes, and counts each cell's lateness as its arrival's shift less
+the median shift of all clock cells. A buffer or gate whose own lateness (its
+lateness less its driver's) exceeds 25 ps moves its input to the point of an
+ungated net of the same clock within 30 um, the driver's output or a buffer's
+input, whose arrival comes nearest to the cell's planned arrival and not later
+than it by more than half a pad; at most two cells move onto one net. SRAM
+chain buffers and cells behind a pad stay. The pads of the leaf groups are
+then set again against the global routes, toward the 0.98 quantile of the
+groups' arrivals, and every pass routes the nets that it changed before the
+next reads them.
+
 Each SRAM clock pin is first clocked at the earliest flop launching one of its
 inputs. The SRAM stays that late, so that the 50 ps of hold that its inputs
 need is not made worse by the tree, unless its read paths then keep less than

@@ -9,53 +9,7 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_buffer {inst} {
-  regexp {^(BUF|INV)} [[$inst getMaster] getName]
-}
-
-proc is_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
-
-proc pins_of {inst output} {
-  lmap iterm [$inst getITerms] {
-    expr {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal] != $output ? [continue] : $iterm}
-  }
-}
-
-proc output_net {inst} {
-  [lindex [pins_of $inst 1] 0] getNet
-}
-
-proc middle {values} {
-  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
-}
-
-proc centre {values} {
-  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {x1 y1 x2 y2} {
-  expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # sram clock pins
 # the tree builder would give the srams a macro tree of their own, clocked well before the flops;
@@ -242,98 +196,6 @@ foreach gate [lmap inst [$block getInsts] { expr {[is_gate $inst] ? $inst : [con
   incr gate_count
 }
 puts "$gate_count gates drive their flops themselves; $flattened buffers of their subtrees removed"
-
-# arrivals in ps at the slow corner, by pin
-proc arrivals {pattern} {
-  estimate_parasitics -placement
-  set found {}
-  foreach pin [get_pins -quiet $pattern] {
-    set time [get_property $pin arrival_max_rise]
-    if {$time ne ""} {
-      dict set found [sta::sta_to_db_pin $pin] $time
-    }
-  }
-  return $found
-}
-
-# the gate behind a clock net, or none
-proc gate_of {net} {
-  set source [driver $net]
-  if {$source eq "NULL"} {
-    return ""
-  }
-  set inst [$source getInst]
-  if {[is_gate $inst]} {
-    return $inst
-  }
-  if {[is_buffer $inst]} {
-    return [gate_of [[lindex [pins_of $inst 0] 0] getNet]]
-  }
-  return ""
-}
-
-# the port that a clock net comes from, through buffers and gates
-proc clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set source [driver $net]
-    if {$source eq "NULL"} {
-      return ""
-    }
-    set inst [$source getInst]
-    if {[is_gate $inst]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer $inst]} {
-      set net [[lindex [pins_of $inst 0] 0] getNet]
-    } else {
-      return ""
-    }
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  [lindex [$net getBTerms] 0] getName
-}
-
-# a buffer of the register tree, not of a chain or the port fanout
-proc tree_buffer {inst} {
-  expr {[is_buffer $inst] && ![string match *_chain* [$inst getName]] &&
-    ![string match clkport_* [$inst getName]] && [output_net $inst] ne "NULL"}
-}
-
-# nets of the register tree, with the mean arrival at their loads and the places of their driver and
-# of the tree buffers that they drive, where a chain may start
-proc tree_taps {register_root clock_pins buffer_pins} {
-  set taps {}
-  set pending [list $register_root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set times {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      foreach table [list $clock_pins $buffer_pins] {
-        if {[dict exists $table $iterm]} {
-          lappend times [dict get $table $iterm]
-        }
-      }
-      set inst [$iterm getInst]
-      if {[tree_buffer $inst]} {
-        lappend pending [output_net $inst]
-      }
-    }
-    if {[llength $times]} {
-      set points [list [[[driver $net] getInst] getLocation]]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
-          lappend points [[$iterm getInst] getLocation]
-        }
-      }
-      lappend taps [list $net [mean $times] $points]
-    }
-  }
-  return $taps
-}
 
 # the flops of each clock gate on the clk tree, and the free flops on the register tree itself
 proc register_groups {register_root clock_pins} {
@@ -682,135 +544,9 @@ if {[llength $port_loads] > $port_fanout_limit} {
 # ahead of its input, placed beside it, one for every pad_ps that it is early, so that no wire grows;
 # groups later than the target stay as they are. the target is the pad_target quantile of the groups'
 # arrivals, so that the few latest groups do not set every other group's insertion
-proc leaf_groups {} {
-  set clock_pins [arrivals */CLK]
-  set groups {}
-  set other {}
-  dict for {iterm time} $clock_pins {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || [is_gate $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set source [driver [$iterm getNet]]
-    if {$source eq "NULL"} {
-      continue
-    }
-    set inst [$source getInst]
-    set name [$inst getName]
-    if {![dict exists $groups $name] && ![dict exists $other $name]} {
-      # flops of the other clocks are no group of this tree
-      if {[clock_port [[group_input $inst] getNet]] ne "clk"} {
-        dict set other $name 1
-      }
-    }
-    if {![dict exists $other $name]} {
-      dict lappend groups $name $time
-    }
-  }
-  return $groups
-}
-
-proc group_input {inst} {
-  if {[is_gate $inst]} {
-    return [$inst findITerm CLK]
-  }
-  lindex [pins_of $inst 0] 0
-}
-
-proc quantile {values fraction} {
-  set values [lsort -real $values]
-  lindex $values [expr {min([llength $values] - 1, int($fraction * [llength $values]))}]
-}
-
-proc leaf_figures {groups fraction} {
-  set middles [lmap {name times} $groups { centre $times }]
-  set latest [lrange [lsort -real -decreasing -index 1 [lmap {name times} $groups { list $name [centre $times] [llength $times] }]] 0 5]
-  puts "latest groups: [join [lmap entry $latest { format {%s %.1f ps (%d)} {*}$entry }] {, }]"
-  set all [concat {*}[dict values $groups]]
-  puts [format "%d leaf groups, middles %.1f to %.1f ps (quantile %.2f at %.1f ps), flops %.1f to %.1f ps" \
-    [llength $middles] [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $fraction \
-    [quantile $middles $fraction] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
-}
-
 set pads {}
-proc set_pads {name count} {
-  global pads pad_master
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set input [group_input $inst]
-  set have [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
-  if {$count == $have} {
-    return 0
-  }
-  # take the old pads out
-  if {$have} {
-    set first [$block findInst "${name}_pad0"]
-    set source [[lindex [pins_of $first 0] 0] getNet]
-    $input disconnect
-    for {set index 0} {$index < $have} {incr index} {
-      set pad [$block findInst "${name}_pad$index"]
-      set net [output_net $pad]
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $net
-    }
-    $input connect $source
-  }
-  set source [$input getNet]
-  lassign [$inst getLocation] x y
-  $input disconnect
-  set net $source
-  for {set index 0} {$index < $count} {incr index} {
-    set pad [odb::dbInst_create $block $pad_master "${name}_pad$index"]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    [lindex [pins_of $pad 0] 0] connect $net
-    set net [odb::dbNet_create $block "${name}_pad${index}_clk"]
-    [lindex [pins_of $pad 1] 0] connect $net
-  }
-  $input connect $net
-  dict set pads $name $count
-  return 1
-}
-
 set pad_master [[ord::get_db] findMaster $pad_buffer]
-# a group later than the target, with no pads, moves its input to a register tree net within
-# hoist_reach um of it whose loads see the clock early enough, the latest such; at most hoist_limit
-# groups move onto one net, so that no tree net is loaded much beyond what the builder sized it for
 set hoisted {}
-proc hoist {name error} {
-  global taps hoisted hoist_limit hoist_reach
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set input [group_input $inst]
-  if {![dict exists $::clock_pins $input]} {
-    return 0
-  }
-  set now [dict get $::clock_pins $input]
-  lassign [$inst getLocation] x y
-  set wanted [expr {$now + $error}]
-  set best ""
-  foreach tap $taps {
-    lassign $tap net time points
-    if {$time > $wanted || $net eq [$input getNet] || [string match *_pad*_clk [$net getName]] ||
-        ([dict exists $hoisted $net] && [dict get $hoisted $net] >= $hoist_limit)} {
-      continue
-    }
-    lassign [lindex $points 0] tx ty
-    if {[distance $tx $ty $x $y] > $hoist_reach} {
-      continue
-    }
-    if {$best eq "" || $time > [lindex $best 1]} {
-      set best [list $net $time]
-    }
-  }
-  if {$best eq ""} {
-    return 0
-  }
-  $input disconnect
-  $input connect [lindex $best 0]
-  dict incr hoisted [lindex $best 0]
-  return 1
-}
 set groups [leaf_groups]
 
 # register tree delay
@@ -848,26 +584,9 @@ if {$delays > 0} {
 leaf_figures $groups $pad_target
 set target [quantile [lmap {name times} $groups { centre $times }] $pad_target]
 for {set pass 0} {$pass < $pad_passes} {incr pass} {
-  set changed 0
   set clock_pins [arrivals {*/CLK clkbuf_*/A *_pad0/A}]
   set taps [tree_taps $register_root $clock_pins $clock_pins]
-  dict for {name times} $groups {
-    set have [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
-    # a group moves only when it is off by more than pad_hysteresis of a pad, so that groups whose
-    # pads move their neighbours do not swing from pass to pass
-    set error [expr {$target - [centre $times]}]
-    if {abs($error) < $pad_hysteresis * $pad_ps} {
-      continue
-    }
-    # a late group with no pads moves up one level of the tree: its input goes to the net ahead of
-    # the buffer that drives it, if that buffer is one of the register tree's or the gate tree's
-    if {$error < 0 && $have == 0} {
-      incr changed [hoist $name $error]
-      continue
-    }
-    set count [expr {max(0, $have + int(round($error / $pad_ps)))}]
-    incr changed [set_pads $name $count]
-  }
+  set changed [leaf_pass $groups $target]
   set groups [leaf_groups]
   puts [format "pass %d: target %.1f ps, %d groups changed, %d pads" $pass $target $changed \
     [tcl::mathop::+ 0 {*}[dict values $pads]]]

@@ -31,6 +31,11 @@ set pad_passes 6
 # hoist_reach um, at most hoist_limit groups a net
 set hoist_limit 2
 set hoist_reach 30.0
+# at global route, a clock cell that a detoured net makes later than reattach_ps on its own moves to an
+# earlier point of the tree within hoist_reach, and the leaf groups are padded again; the first of
+# route_clock_passes moves cells, the others balance pads
+set reattach_ps 25.0
+set route_clock_passes 4
 # srams hang on chains of their own, with a buffer at least every chain_segment um. a chain
 # is estimated at chain_buffer_ps a buffer and gate_tap_ps_per_um a micron at ss, as chains of one to
 # four buffers over 41 to 164 um read on a first trial of the tree; chains from the port start behind

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] late_settings.tcl]
 source [file join [file dirname [info script]] far_loads.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 read_layout cts.odb {ss ff}
 set ::clock_tree_built 1
@@ -20,11 +21,52 @@ stamp "scan enable repaired"
 detailed_placement
 check_placement -verbose
 
+# arrivals at the clock cells with the placement estimates that the tree was balanced with
+set planned [arrivals {*/A */Y */CLK}]
+
 # global route, which must not overflow
 global_route -verbose -congestion_report_file [file normalize $build/route_congestion.rpt]
 stamp "global route"
 estimate_parasitics -global_routing
 report_timing_summary $build/route_global_timing.rpt
+report_clock_skew > $build/route_global_skew.rpt
+
+# clock tree against the global routes
+# cells that detoured clock nets make late move to an earlier point of the tree, and the leaf groups
+# are balanced again by their pads; each pass routes the nets that it changed before the next reads them
+set arrival_parasitics global_routing
+set block [ord::get_db_block]
+set pads [pad_counts]
+set pad_master [[ord::get_db] findMaster $pad_buffer]
+set hoisted {}
+set register_root [$block findNet $register_tree_net]
+for {set pass 0} {$pass < $route_clock_passes} {incr pass} {
+  global_route -start_incremental
+  if {$pass == 0} {
+    set changed [reattach_late clk $planned $reattach_ps $hoist_reach $hoist_limit]
+  } else {
+    set groups [leaf_groups]
+    if {$pass == 1} {
+      set target [quantile [lmap {name times} $groups { centre $times }] $pad_target]
+    }
+    set clock_pins [arrivals {*/CLK clkbuf_*/A *_pad0/A}]
+    set taps [tree_taps $register_root $clock_pins $clock_pins]
+    set changed [leaf_pass $groups $target]
+    puts [format "route clock pass %d: target %.1f ps, %d groups changed, %d pads" $pass $target $changed \
+      [tcl::mathop::+ 0 {*}[dict values $pads]]]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  leaf_figures [leaf_groups] $pad_target
+  stamp "clock pass $pass"
+  if {!$changed && $pass > 0} {
+    break
+  }
+}
+check_placement -verbose
+report_clock_skew > $build/route_clock_skew.rpt
+report_timing_summary $build/route_clock_timing.rpt
 
 # repair against the global routes
 # every move is legalized and its nets routed again before the next repair reads them; long wires
