@@ -355,12 +355,11 @@ proc nets_below {inst} {
 # its driver's, exceeds threshold ps moves its input to the point of an ungated net of its clock within
 # reach um whose arrival there comes nearest to the cell's planned arrival, not later than it by more
 # than half a pad; at most limit cells move onto one net. planned holds each cell's input arrival with
-# placement estimates, and lateness is counted from the median shift of all the cells, since the
-# global routes move every arrival a little.
+# placement estimates and now their present arrivals; lateness is counted from the median shift of
+# all the cells, since the global routes move every arrival a little.
 # cells behind a pad and sram chain buffers stay; a group's first pad is its head
-proc reattach_late {port planned threshold reach limit} {
+proc reattach_late {port planned now threshold reach limit} {
   set cells [clock_cells $port]
-  set now [arrivals {*/A */Y */CLK}]
   set shifts {}
   dict for {iterm parent} $cells {
     if {[dict exists $planned $iterm] && [dict exists $now $iterm]} {

@@ -33,7 +33,11 @@ report_clock_skew > $build/route_global_skew.rpt
 
 # clock tree against the global routes
 # cells that detoured clock nets make late move to an earlier point of the tree, and the leaf groups
-# are balanced again by their pads; each pass routes the nets that it changed before the next reads them
+# are balanced again by their pads; each pass routes the nets that it changed before the next reads
+# them. after an estimate of the parasitics, the estimator marks every net that an edit touches as
+# stale; a repair command refuses to start while any net is marked (EST-0104, inconsistent parasitics
+# state, run R17), and on its end it clears the marks and stops marking until the next estimate. each
+# pass therefore runs the electrical repair before it edits the tree
 set arrival_parasitics global_routing
 set block [ord::get_db_block]
 set pads [pad_counts]
@@ -41,9 +45,11 @@ set pad_master [[ord::get_db] findMaster $pad_buffer]
 set hoisted {}
 set register_root [$block findNet $register_tree_net]
 for {set pass 0} {$pass < $route_clock_passes} {incr pass} {
-  global_route -start_incremental
   if {$pass == 0} {
-    set changed [reattach_late clk $planned $reattach_ps $hoist_reach $hoist_limit]
+    set now [arrivals {*/A */Y */CLK}]
+    global_route -start_incremental
+    repair_design
+    set changed [reattach_late clk $planned $now $reattach_ps $hoist_reach $hoist_limit]
   } else {
     set groups [leaf_groups]
     if {$pass == 1} {
@@ -51,6 +57,8 @@ for {set pass 0} {$pass < $route_clock_passes} {incr pass} {
     }
     set clock_pins [arrivals {*/CLK clkbuf_*/A *_pad0/A}]
     set taps [tree_taps $register_root $clock_pins $clock_pins]
+    global_route -start_incremental
+    repair_design
     set changed [leaf_pass $groups $target]
     puts [format "route clock pass %d: target %.1f ps, %d groups changed, %d pads" $pass $target $changed \
       [tcl::mathop::+ 0 {*}[dict values $pads]]]
