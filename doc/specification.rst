@@ -809,7 +809,11 @@ than it by more than half a pad; at most two cells move onto one net. SRAM
 chain buffers and cells behind a pad stay. The pads of the leaf groups are
 then set again against the global routes, toward the 0.98 quantile of the
 groups' arrivals, and every pass routes the nets that it changed before the
-next reads them.
+next reads them. Each pass starts with the electrical repair, since the
+resizer refuses to run after plain edits that follow an estimate of the
+parasitics. In run R17b, 43 cells moved, and after four passes the flops of
+``clk``, SRAMs aside, spread 25.7 ps at SS on the global routes (390.1 to
+415.8 ps), with 3,719 pads against the tree stage's 2,203.
 
 Each SRAM clock pin is first clocked at the earliest flop launching one of its
 inputs. The SRAM stays that late, so that the 50 ps of hold that its inputs

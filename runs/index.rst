@@ -6,27 +6,29 @@ placement are at the slow corner (SS, 0.63 V, 100 C) with 5% derate on cells
 and nets, 10% on the SRAMs and 33 ps of setup uncertainty, with ideal clocks
 and parasitics estimated from placement.
 
-=== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
-run commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow DRC      cells    area (um2)
-=== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
-R1  bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709  30,360
-R2  72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232  30,458
-R3  8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296  32,176
-R4  34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0        122,364  32,143
-R5  569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0        122,365  32,142
-R6  3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923  30,502
-R7  04f2131   global route, trial          -134.8   -1.3     -22.7    0        not run  not run  not run
-R7b 04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run  not run
-R8  59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run  32,787
-R9  bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run  32,806
-R10 3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run  not read
-R11 0047644   placement, stopped           not read not read not read not run  not run  not run  not run
-R12 7c2c82b   ECO, sign-off FAIL           -7.8     -0.0     11.7     0        0 router not read not read
-R13 761e2d3   global route, trial          +0.6     0.0      7.2      0        not run  not read 33,068
-R14 d9e7f8a   routed, ECO not finished     -14.7    -0.2     -26.2    0        0 router not read 33,031
-R15 d46abf2   global route, trial          -154.9   -65.1    -46.0    0        not run  not read 33,241
-R16 479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
-=== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
+==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
+run  commit    stage reached                WNS (ps) TNS (ns) hold WNS overflow DRC      cells    area (um2)
+==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
+R1   bd1c369   detailed placement, stitched -343.9   -456.7   7.7      not run  not run  107,709  30,360
+R2   72213e3   global route after placement -17.5    -1.9     7.7      0        not run  108,232  30,458
+R3   8984260   routed, full sign-off        -63.1    -10.9    -2.0     0        2 router 124,296  32,176
+R4   34758d1   ECO, full sign-off, one make -207.9   -9.1     5.2      0        0        122,364  32,143
+R5   569196f   ECO, full sign-off, one make -245.5   -12.0    4.5      0        0        122,365  32,142
+R6   3f931f4   global route, 6 threads      -18.6    -0.1     -3.7     0        not run  124,923  30,502
+R7   04f2131   global route, trial          -134.8   -1.3     -22.7    0        not run  not run  not run
+R7b  04f2131   global route, trial          -79.6    -1.8     -10.2    0        not run  not run  not run
+R8   59c5c53   global route, stopped        +1.7     0.0      0.5      not read not run  not run  32,787
+R9   bd32920   global route, trial, stopped -459.1   -211.4   -131.8   0        not run  not run  32,806
+R10  3bd3425   detailed route, trial        +0.1     0.0      9.0      0        0 router not run  not read
+R11  0047644   placement, stopped           not read not read not read not run  not run  not run  not run
+R12  7c2c82b   ECO, sign-off FAIL           -7.8     -0.0     11.7     0        0 router not read not read
+R13  761e2d3   global route, trial          +0.6     0.0      7.2      0        not run  not read 33,068
+R14  d9e7f8a   routed, ECO not finished     -14.7    -0.2     -26.2    0        0 router not read 33,031
+R15  d46abf2   global route, trial          -154.9   -65.1    -46.0    0        not run  not read 33,241
+R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
+R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
+R17b 539329c   global route, trial          -125.1   -2.1     -1.3     0        not run  not read not read
+==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
 area (standard cells, taps and macros). Global routing, and so the overflow
@@ -64,7 +66,12 @@ R14's; its figures are the flow's own after repair, and its area the design
 area after the tree's repair. R16 is the flow of 479f1d7, whose synthesis
 repeats, through the tree's repair; its figures are the flow's own there
 (placement: -20.3 ps with ideal clocks), and its area the design area after
-the tree's repair (``r15_flat_tree.rst``).
+the tree's repair (``r15_flat_tree.rst``). R17 and R17b took R16's
+database after the tree's repair into the global route stage of a8ec0be and
+539329c, which balance the clock tree again on the global routes. R17
+stopped with a tool error at its first repair after the clock passes; its
+figures are the flow's own after the passes, before repair. R17b's are the
+flow's own after the stage's repair (``r17_route_clock.rst``).
 
 Records:
 
@@ -85,6 +92,9 @@ Records:
   nets that the router ran long, and three more tree trials.
 * ``r15_flat_tree.rst``: flat clock gates and leaf groups padded to one
   arrival, clock nets on M4 to M7, and the synthesis that did not repeat.
+* ``r17_route_clock.rst``: the clock nets that the global router detours
+  over the west forest store SRAMs, and the clock tree balanced again on the
+  global routes.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.

@@ -1,0 +1,190 @@
+R16 to R17b: the clock tree balanced again on the global routes
+================================================================
+
+R16's database after the tree's repair (479f1d7, ``r15_flat_tree.rst``) was
+taken into the global route stage three times on this machine at 8 threads:
+R16's own stage, stopped after its first global route; R17 (a8ec0be), which
+stopped with a tool error after its clock passes; and R17b (539329c). Each
+began from R16's ``cts.odb``. R17 and R17b ran from clones whose build
+folder held copies of R16's stages up to the tree's repair. The stages'
+input sums for the clock tree and its repair were removed from those copies,
+so these two stages were not run again; the clock tree stage's change in
+a8ec0be only moves procedures (below). Figures are the flow's own, or a
+scratch script's where named, at SS unless a corner is given.
+
+R16 at global route
+-------------------
+
+R16's global route stage read, after its first global route and before any
+repair: setup -377.0 ps, TNS -61.1 ns, hold -97.5 ps, against +12.4 ps,
+0.0 ns and 5.4 ps after the tree's repair at the placement estimate. It was
+stopped there. A scratch script routed R16's ``cts.odb`` afresh with the
+same layer settings and read the flop clock pins of ``clk`` at SS, SRAMs
+aside:
+
+=========================== ==========
+figure at SS                fresh route
+=========================== ==========
+flop clock pins             16,605
+earliest                    360.3 ps
+1st percentile              373.1 ps
+median                      387.7 ps
+99th percentile             485.0 ps
+latest                      594.6 ps
+spread                      234.3 ps
+=========================== ==========
+
+The latest flops were the output stage's accumulator and ``cor_flip``. A
+second scratch script read, with placement estimates and then on a fresh
+global route, the arrival at every clock cell's input and output and at
+the loads of its net, and ranked the nets by the growth of their own delay.
+Six nets gave almost all of it:
+
+================================ ===== ======= ========= ============= =============
+net                              loads hpwl    routed    net delay,    net delay,
+                                       (um)    (um)      estimate (ps) routed (ps)
+================================ ===== ======= ========= ============= =============
+``clknet_4_4__leaf_clk``         9     174.1   418.9     29.5          201.8
+``clknet_7_47__leaf_clk_regs``   4     56.8    238.8     5.7           73.0
+``clknet_4_5__leaf_clk``         10    95.0    260.5     27.1          92.0
+``clknet_7_37__leaf_clk_regs``   6     62.7    206.3     9.4           62.6
+``clknet_7_46__leaf_clk_regs``   4     90.5    200.6     16.5          53.6
+``clknet_7_44__leaf_clk_regs``   6     67.3    198.4     9.7           43.9
+================================ ===== ======= ========= ============= =============
+
+All six lie in x 40 to 105 um and y 20 to 175 um, round the west pair of
+forest store SRAMs. The first is a net of the gate tree, whose slow edge
+also took the gate tree's leaf buffers behind it from about 44 to about
+92 ps each. ``clknet_7_47__leaf_clk_regs`` drives from (51, 164) to loads at
+(95, 159) and (96, 162) across the top of the store pair; its guides run
+south on M5 along x 42 um to y 100, east on M6 between y 97 and 116, and
+north again on M5 along x 95 um. Over the SRAMs M4 is blocked, so M6 is the
+only horizontal layer that a clock net may take there, and the first route
+needed 13 extra iterations to remove overflow. The leaf groups' middles,
+from the same script:
+
+================== ========= ========= ========= ========= =========
+groups' middles    earliest  median    p90       p98       latest
+================== ========= ========= ========= ========= =========
+placement estimate 355.8 ps  372.9 ps  380.6 ps  383.6 ps  393.1 ps
+fresh global route 370.6 ps  387.6 ps  401.4 ps  469.2 ps  622.9 ps
+================== ========= ========= ========= ========= =========
+
+The clock balance on the global routes
+--------------------------------------
+
+a8ec0be moves the clock tree stage's procedures into
+``flow/clock_balance.tcl``. The clock tree stage was run again with it on
+R16's placement (scratch build, 8 threads): its log figures, skew report and
+timing report were the same as R16's.
+
+The global route stage now reads every clock cell's input arrival with
+placement estimates, routes, and moves each buffer or gate that a detoured
+net makes later than 25 ps on its own to the nearest-timed point of an
+ungated net of its clock within 30 um. It then pads the leaf groups again
+against the global routes, toward the 0.98 quantile, with an incremental
+route after each pass (specification, "Clock tree").
+
+R17 (a8ec0be) moved 43 of the 52 cells found (the other nine, all gate tree
+leaf buffers behind ``clknet_4_4__leaf_clk`` and ``clknet_4_5__leaf_clk``,
+had no point within 30 um). Its passes:
+
+====== ========================= ================== =======
+pass   groups changed            flops at SS        pads
+====== ========================= ================== =======
+before                           370.6 to 622.9 (1) 2,203
+0      43 cells moved            350.1 to 426.1 (2) 2,203
+1      1,769 (target 413.8 ps)   390.2 to 461.3     4,494
+2      37                        399.3 to 426.9     4,517
+3      3                         399.3 to 425.4     4,518
+====== ========================= ================== =======
+
+(1) Groups' middles on the scratch script's fresh route of the same
+database. (2) Groups' middles.
+
+After its passes R17 read setup -445.7 ps, TNS -50.7 ns and hold -17.0 ps,
+before repair. Its first repair then stopped with ``EST-0104, inconsistent
+parasitics state``. In OpenROAD's public estimator source, an estimate of
+the parasitics makes the estimator mark every net that a later edit touches,
+a repair command refuses to start while a net is marked, and only the end of
+a repair clears the marks and stops the marking until the next estimate.
+539329c runs ``repair_design`` inside each pass's incremental route before
+the pass edits the tree.
+
+R17b
+----
+
+R17b (539329c) ran the stage to its end. The repair in each pass inserted
+680 buffers on 332 nets in pass 0 and 35 on 23 nets in pass 1, so its
+routes, and its passes, differ from R17's:
+
+====== ========================= ================== =======
+pass   groups changed            flops at SS        pads
+====== ========================= ================== =======
+0      43 cells moved            330.7 to 461.6 (2) 2,203
+1      1,447 (target 404.9 ps)   379.1 to 420.2     3,680
+2      42                        390.1 to 415.8     3,718
+3      1                         390.1 to 415.8     3,719
+====== ========================= ================== =======
+
+After the passes, before the stage's repair: setup -252.6 ps, TNS -21.2 ns,
+hold -13.4 ps. The worst setup paths run from peel lane 0's ``lend_lane``
+register to the engines' ``req_addr`` registers, with 1,271 ps of data path.
+On that path the capture clock arrives 43.0 ps before the launch clock,
+since the check times the launch branch late and the capture branch early
+with the 5% derate; 14.5 ps of it comes back as reconvergence pessimism.
+
+The stage's repair then ran as before (flow's own figures at SS for setup and
+FF for hold, with the global routes' parasitics):
+
+================================ ========== ========== ==========
+figure                           R15 (1)    R17b       R17b step
+                                                       ends at
+================================ ========== ========== ==========
+first global route               671 s      977 s      977 s
+clock passes                     not run    4          2,481 s
+electrical repair                651 s      503 s      2,984 s
+setup repair                     1,163 s    771 s      3,755 s
+hold repair                      2,706 s    1,496 s    5,251 s
+whole stage                      5,326 s    5,353 s
+setup WNS after the stage        -154.9 ps  -125.1 ps
+setup TNS after the stage        -65.1 ns   -2.1 ns
+hold WNS after the stage         -46.0 ps   -1.3 ps
+overflow                         0          0
+================================ ========== ========== ==========
+
+(1) d46abf2 on another netlist (``r15_flat_tree.rst``), for scale only.
+
+The setup repair's own table ended at a worst slack of -15.4 ps, against its
+30 ps margin; it inserted
+123 buffers and resized 1,671 cells (1,318 of them by threshold voltage).
+The hold repair found 1,393 endpoints below its 10 ps margin (worst
+-13.4 ps), inserted 4 buffers and ended at 3.1 ps, short of its margin. After
+the last incremental route and legalization, setup read -125.1 ps: the
+five worst paths run from one unnamed register (``_194629_``) into the
+engines' ``req_addr`` and ``req_data`` registers. On the worst, a ``BUFx2`` that the
+repair placed drives 40.0 fF (267.0 ps of slew), and one wire of 41.4 fF
+takes 134.1 ps to the buffer at its end. Its capture register's leaf buffer
+is one of those moved onto a leaf net of the gate tree
+(``clknet_leaf_55_clk``); the gate tree and the register tree part at the
+port, so the check gives back no reconvergence pessimism on that path.
+The stage's peak memory was 4.8 GB.
+
+Not done
+--------
+
+* R17b was not routed in detail: the detailed route took 10,771 s at 12
+  threads in R14, longer than the session had left.
+* The flops' spread at global route is the flow's own figure at the global
+  routes' parasitics. Detailed routing and extraction may move it again; the
+  sign-off clock checks were not run.
+* The pads rose from 2,203 to 3,719, which adds about 25 ps of insertion
+  delay to most groups. The SRAM chains were not aimed again after the
+  passes.
+* A cell may move onto a net of the other tree of ``clk``. The two trees
+  part at the port, so such a move costs a path between them all its
+  reconvergence pessimism. The setup repair's own figure and the stage's
+  figure after its last incremental route differ by about 110 ps (R15: by
+  84 ps); the cause was not read.
+* The detours over the west store pair were not removed at their cause;
+  the passes move the cells behind them.

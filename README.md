@@ -70,6 +70,13 @@ Synthesis now sorts the design before its pass buffers and repeats (479f1d7);
 trial R16 of that commit placed at setup -20.3 ps with ideal clocks and
 read +12.4 ps of setup, 5.4 ps of hold and 44.3 ps of register skew after
 the tree's repair, not yet globally routed (`runs/r15_flat_tree.rst`).
+On global routes R16's tree spread 234.3 ps (scratch run), because the global
+router sends a few inner clock nets round the congested M6 over the west
+forest store SRAMs. The global route stage now moves the clock cells that
+such nets make late and pads the leaf groups again on the global routes
+(a8ec0be, 539329c); in trial R17b the flops then spread 25.7 ps at SS on the
+global routes, and the stage ended at setup -125.1 ps, TNS -2.1 ns and hold
+-1.3 ps with no overflow, not yet routed in detail (`runs/r17_route_clock.rst`).
 
 ## Targets and results
 
