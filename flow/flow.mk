@@ -18,7 +18,7 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 STAGE_TIME = /usr/bin/time -a -o $(BUILD)/stage_resources.txt -f "$(notdir $@) %e s %M kB"
 
 .PHONY: unit-cells synth floorplan scan pdn place_global stitch place floorplan-check congestion \
-  clock_tree cts route_global route extract eco final gds views FORCE
+  clock_tree cts route_global route_repair route extract eco final gds views FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -31,6 +31,7 @@ congestion: $(BUILD)/congestion.rpt
 clock_tree: $(BUILD)/clock_tree.odb
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
+route_repair: $(BUILD)/route_repaired.odb
 route: $(BUILD)/routed.odb
 extract: $(BUILD)/routed.spef
 eco: $(BUILD)/eco.odb
@@ -53,6 +54,7 @@ INPUTS_congestion = flow/congestion.tcl $(FLOW_COMMON)
 INPUTS_clock_tree = flow/cts.tcl flow/clock_balance.tcl $(FLOW_LATE)
 INPUTS_cts_repair = flow/cts_repair.tcl $(FLOW_LATE)
 INPUTS_route_global = flow/route.tcl flow/far_loads.tcl flow/clock_balance.tcl $(FLOW_LATE)
+INPUTS_route_repair = flow/route_repair.tcl $(FLOW_LATE)
 INPUTS_route = flow/route_detail.tcl $(FLOW_LATE)
 INPUTS_extract = flow/extract.tcl $(FLOW_LATE)
 INPUTS_eco = flow/eco.tcl flow/far_loads.tcl $(FLOW_LATE)
@@ -101,10 +103,13 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(BUILD)/inputs/cts_repair.sum
 $(BUILD)/route_global.odb: $(BUILD)/cts.odb $(BUILD)/inputs/route_global.sum
 	$(FLOW_ENV) $(STAGE_TIME) $(OPENROAD) -log $(BUILD)/route_global.log flow/route.tcl
 
-$(BUILD)/routed.odb: $(BUILD)/route_global.odb $(BUILD)/inputs/route.sum
+$(BUILD)/route_repaired.odb: $(BUILD)/route_global.odb $(BUILD)/inputs/route_repair.sum
+	$(FLOW_ENV) $(STAGE_TIME) $(OPENROAD) -log $(BUILD)/route_repair.log flow/route_repair.tcl
+
+$(BUILD)/routed.odb: $(BUILD)/route_repaired.odb $(BUILD)/inputs/route.sum
 	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(STAGE_TIME) openroad -no_init -threads $(ROUTE_THREADS) -exit \
 	  -log $(BUILD)/route.log flow/route_detail.tcl
-	cd $(BUILD) && sha256sum route_global.odb route.guide > route_inputs.sha
+	cd $(BUILD) && sha256sum route_repaired.odb route.guide > route_inputs.sha
 
 # repair against the parasitics extracted from the routed database, and a route of the nets it touched
 $(BUILD)/routed.spef: $(BUILD)/routed.odb $(BUILD)/inputs/extract.sum

@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] late_settings.tcl]
 
-read_layout route_global.odb {ss ff}
+read_layout route_repaired.odb {ss ff}
 set ::clock_tree_built 1
 read_constraints
 set_layers
 set_dont_use $dont_use
-# the guides are the ones that the global route stage repaired against, stored in its database.
+# the guides are the ones that the global route stages repaired against, stored in their database.
 # a fresh global_route here gave every net new guides: on trial R10 it took the worst setup path
 # from +30.3 ps on the stored guides to -83.2 ps, and detailed routing then read -92.7 ps
 set unguided 0
@@ -17,7 +17,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$unguided} {
-  error "$unguided nets have no global route guides in route_global.odb"
+  error "$unguided nets have no global route guides in route_repaired.odb"
 }
 write_guides $build/route.guide
 
