@@ -27,7 +27,7 @@ R14  d9e7f8a   routed, ECO not finished     -14.7    -0.2     -26.2    0        
 R15  d46abf2   global route, trial          -154.9   -65.1    -46.0    0        not run  not read 33,241
 R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
 R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
-R17b 539329c   global route, trial          -125.1   -2.1     -1.3     0        not run  not read not read
+R17b 539329c   second setup repair, trial   -68.0    -0.4     -1.3     0        not run  not read not read
 ==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -71,7 +71,9 @@ database after the tree's repair into the global route stage of a8ec0be and
 539329c, which balance the clock tree again on the global routes. R17
 stopped with a tool error at its first repair after the clock passes; its
 figures are the flow's own after the passes, before repair. R17b's are the
-flow's own after the stage's repair (``r17_route_clock.rst``).
+flow's own after the second setup repair of 197a906, run on its global
+route stage's database; after the global route stage alone they were
+-125.1 ps, -2.1 ns and -1.3 ps (``r17_route_clock.rst``).
 
 Records:
 

@@ -170,11 +170,41 @@ is one of those moved onto a leaf net of the gate tree
 port, so the check gives back no reconvergence pessimism on that path.
 The stage's peak memory was 4.8 GB.
 
+Second setup repair
+-------------------
+
+A scratch script read R17b's ``route_global.odb`` with its stored guides,
+which reproduced the stage's -125.1 ps, and repaired setup once more with
+the nets routed incrementally: -68.0 ps. 197a906 makes that a flow stage of
+its own (``flow/route_repair.tcl``), which ran on R17b's database from the
+clone at 8 threads in 924 s (4.1 GB):
+
+================================ =========== ===========
+figure                           R17b global R17b second
+                                 route stage setup repair
+================================ =========== ===========
+setup WNS at SS                  -125.1 ps   -68.0 ps
+setup TNS at SS                  -2.1 ns     -0.4 ns
+hold WNS at FF                   -1.3 ps     -1.3 ps
+buffers inserted                             61
+cells resized                                892 (778 by
+                                             threshold
+                                             voltage)
+================================ =========== ===========
+
+The repair's own table ended at -67.2 ps, so the last legalization and
+incremental route moved this stage's result by under 1 ps. Every net kept
+its guides. The worst paths now run from engine 0's ``req_addr[0]`` register
+into the top ``req_addr`` registers and peel lane 1's counters, with about
+1,020 ps of data path, of which the two buffer stages on its longest wires
+take 63.9 and 97.3 ps.
+
 Not done
 --------
 
 * R17b was not routed in detail: the detailed route took 10,771 s at 12
-  threads in R14, longer than the session had left.
+  threads in R14, longer than the session had left. Its build holds
+  ``route_repaired.odb`` for the next detailed route.
 * The flops' spread at global route is the flow's own figure at the global
   routes' parasitics. Detailed routing and extraction may move it again; the
   sign-off clock checks were not run.
@@ -183,8 +213,12 @@ Not done
   passes.
 * A cell may move onto a net of the other tree of ``clk``. The two trees
   part at the port, so such a move costs a path between them all its
-  reconvergence pessimism. The setup repair's own figure and the stage's
-  figure after its last incremental route differ by about 110 ps (R15: by
-  84 ps); the cause was not read.
+  reconvergence pessimism.
+* The setup repair's own figure and the global route stage's figure after
+  its last incremental route differ by about 110 ps (R15: by 84 ps). The
+  second repair takes back about half of it; which moves of the
+  legalization and which reroutes cause the loss was not read.
+* Setup is still 68.0 ps short of zero and 98.0 ps short of the 30 ps
+  margin that detailed routing is meant to start with.
 * The detours over the west store pair were not removed at their cause;
   the passes move the cells behind them.

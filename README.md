@@ -76,7 +76,9 @@ forest store SRAMs. The global route stage now moves the clock cells that
 such nets make late and pads the leaf groups again on the global routes
 (a8ec0be, 539329c); in trial R17b the flops then spread 25.7 ps at SS on the
 global routes, and the stage ended at setup -125.1 ps, TNS -2.1 ns and hold
--1.3 ps with no overflow, not yet routed in detail (`runs/r17_route_clock.rst`).
+-1.3 ps with no overflow. A second setup repair on the stored global routes,
+now a stage of its own (197a906), took it to -68.0 ps, -0.4 ns and -1.3 ps;
+not yet routed in detail (`runs/r17_route_clock.rst`).
 
 ## Targets and results
 
@@ -213,7 +215,7 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command of CI: vector check, `signoff run --only lock,design,bench,mutants,coverage`, the flow to the placed database, `signoff run --early` on it and the floorplan check |
 | `make place` | synthesis to detailed placement in `build/rinca_ufd/` |
-| `make final` | on to the clock tree, repair, global and detailed routing, fill, the ECO and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
+| `make final` | on to the clock tree, repair, global routing, a second setup repair on the global routes (`route_repaired.odb`), detailed routing, fill, the ECO and extraction (`final.odb`, `final.def`, `final.v`, `final.spef`) |
 | `make eco` | extraction of the routed database in a session of its own (`routed.spef`), then repair of slew, setup and hold against those parasitics, legalization of the new and resized cells, and, where the repair changed anything, a detailed route of the nets that it touched on their updated guides, or of every net where that route fails or leaves markers (`eco.odb`), from which `final.odb` is written |
 | `make bus-plan RUN_NAME=...` | the bus plan of the feedthrough, the syndrome and correction buses and the crossbar to each bank, with the stage tables of the hop and the feedthrough, from the final database and its SPEF, written to `doc/bus_plan.rst` with the run named at its head (`make signoff` writes the same plan into the build) |
 | `make gds views` | the GDS, and the hand-off views in `build/rinca_ufd/views/`: GDS, LEF abstract, Liberty at SS and at FF (each written in a session of its own, from constraints without port drivers), netlist, SPEF and the SDC of both modes |
