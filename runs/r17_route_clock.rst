@@ -197,7 +197,11 @@ incremental route moved this stage's result by under 1 ps. Every net kept
 its guides. The worst paths now run from engine 0's ``req_addr[0]`` register
 into the top ``req_addr`` registers and peel lane 1's counters, with about
 1,020 ps of data path, of which the two buffer stages on its longest wires
-take 63.9 and 97.3 ps.
+take 63.9 and 97.3 ps. A scratch script read the places of the worst
+path's cells: it starts at (27.5, 113.7) um, in the pocket between the west
+core edge and the west forest store pair, runs east past the pair to
+x 240 um, comes back west to (32.2, 143.9) um in the pocket, and ends at
+(101.6, 138.8) um east of the pair, so it passes the pair four times.
 
 Not done
 --------
