@@ -201,7 +201,14 @@ take 63.9 and 97.3 ps. A scratch script read the places of the worst
 path's cells: it starts at (27.5, 113.7) um, in the pocket between the west
 core edge and the west forest store pair, runs east past the pair to
 x 240 um, comes back west to (32.2, 143.9) um in the pocket, and ends at
-(101.6, 138.8) um east of the pair, so it passes the pair four times.
+(101.6, 138.8) um east of the pair, so it passes the pair four times. The
+west pair stands at x 54.2 to 87.6 um and y 91.0 to 175.0 um; in
+``route_repaired.odb`` the pocket west of it (x below 50 um, y above 85 um)
+holds 14,189 core cells: 12,348 of them with names from the flattened top
+level, 798 of the peeler, 761 of engine 0, 132 of the ingest and 124 of
+the output stage. Every connection of that logic to the middle of the die
+passes the pair, over which M6 is the only horizontal layer that M4's
+blockage leaves.
 
 Not done
 --------
