@@ -727,7 +727,7 @@ router at 75% capacity there and the M6 straps taking one track in seven):
 ================================ ============================================================
 macros                           place
 ================================ ============================================================
-forest stores (4)                north row, two at each end, beside the correction pins
+forest stores (4)                north row, a pair at the west and at the east core edge
 vertex banks (8)                 north and south rows, four west and four east of the centre
 edge banks (4)                   north row, centre
 frontier lists (2)               south row, centre, under the edge banks
@@ -737,7 +737,11 @@ ring buffer                      south row, west, beside the syndrome pins
 Macros stand back to back in pairs, orientation R0 and MY, so that each pin
 edge faces a standard-cell channel of at least 15 um (20 um at the ring
 buffer). The script places them by query of master and unit name, at
-positions computed from the core and the band. Feedthrough pins sit at the
+positions computed from the core and the band. The store pairs stand one
+channel from the west and east core edges. Centred with the other pairs,
+they left a 50 um pocket at each edge, and the logic placed there could
+reach the middle of the die only across the pair, over which M6 is the
+only horizontal layer (run R17b). Feedthrough pins sit at the
 band's height on the west and east edges, the correction pins on the north
 edge, and the syndrome, APB, clock, reset and test pins on the south edge.
 The correction pins are spread evenly in bit order (``cor_valid``,

@@ -126,6 +126,12 @@ for {set index 0} {$index < 5} {incr index} {
   set column [snap_up [expr {$column + $pair_width + $spacing}] $macro_grid_x]
 }
 lassign $columns stores_west north_west edges north_east stores_east
+
+# the store pairs stand at the core edges; centred with the rest of the row, they left a 50 um
+# pocket at each edge, and the logic placed there reached the middle of the die only across the
+# pair, where m6 is the one horizontal layer (run R17b)
+set stores_west [snap_up $spacing $macro_grid_x]
+set stores_east [snap_down [expr {$core_width - $spacing - $pair_width}] $macro_grid_x]
 if {$stores_east + $pair_width > $core_width - $spacing} {
   error "the north macro row leaves no pin channel at the east core edge"
 }
