@@ -28,6 +28,7 @@ R15  d46abf2   global route, trial          -154.9   -65.1    -46.0    0        
 R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
 R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
 R17b 539329c   second setup repair, trial   -68.0    -0.4     -1.3     0        not run  not read not read
+R18  885db94   detailed placement, trial    +1.6     0.0      8.4      not run  not run  112,133  31,348
 ==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -74,6 +75,10 @@ figures are the flow's own after the passes, before repair. R17b's are the
 flow's own after the second setup repair of 197a906, run on its global
 route stage's database; after the global route stage alone they were
 -125.1 ps, -2.1 ns and -1.3 ps (``r17_route_clock.rst``).
+R18 placed R16's netlist on the floorplan of 885db94, which moves the
+forest store pairs to the core edges, at 3 threads; its figures are the
+flow's own after detailed placement with ideal clocks, and its area the
+design area there (``r18_store_edges.rst``).
 
 Records:
 
@@ -97,6 +102,8 @@ Records:
 * ``r17_route_clock.rst``: the clock nets that the global router detours
   over the west forest store SRAMs, and the clock tree balanced again on the
   global routes.
+* ``r18_store_edges.rst``: the forest store pairs moved from the middle of
+  the north row to the core edges, judged at placement.
 
 * ``r1_first_placement.rst``: the first placement of the full slice, the
   engine count and the timing diagnosis.
