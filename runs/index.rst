@@ -27,7 +27,7 @@ R14  d9e7f8a   routed, ECO not finished     -14.7    -0.2     -26.2    0        
 R15  d46abf2   global route, trial          -154.9   -65.1    -46.0    0        not run  not read 33,241
 R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
 R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
-R17b 539329c   second setup repair, trial   -68.0    -0.4     -1.3     0        not run  not read not read
+R17b 539329c   detailed route, stopped      -68.0    -0.4     -1.3     0        not run  not read not read
 R18  885db94   detailed placement, trial    +1.6     0.0      8.4      not run  not run  112,133  31,348
 ==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
@@ -74,7 +74,9 @@ stopped with a tool error at its first repair after the clock passes; its
 figures are the flow's own after the passes, before repair. R17b's are the
 flow's own after the second setup repair of 197a906, run on its global
 route stage's database; after the global route stage alone they were
--125.1 ps, -2.1 ns and -1.3 ps (``r17_route_clock.rst``).
+-125.1 ps, -2.1 ns and -1.3 ps. Its detailed route was stopped in its
+fourth iteration with 8,247 violations, so it has no routed figure
+(``r17_route_clock.rst``).
 R18 placed R16's netlist on the floorplan of 885db94, which moves the
 forest store pairs to the core edges, at 3 threads; its figures are the
 flow's own after detailed placement with ideal clocks, and its area the

@@ -210,12 +210,64 @@ the output stage. Every connection of that logic to the middle of the die
 passes the pair, over which M6 is the only horizontal layer that M4's
 blockage leaves.
 
+Detailed routing of R17b
+------------------------
+
+R17b's ``route_repaired.odb`` went into ``make route`` (the flow of 236bfdd,
+12 threads) in a later session, with nothing else running for most of it;
+R18's placement ran beside it at 3 threads. Pin access took 5 min 23 s
+(1 h 4 min of processor time). The router's log:
+
+=========== ============== ========== ======== ==============
+iteration   violations     elapsed    memory   R14's violations
+=========== ============== ========== ======== ==============
+0           69,482         64 min     45.0 GB  49,507
+1           13,349         92 min     44.0 GB  7,554
+2           10,356         63 min     42.1 GB  5,258
+3, at 30%   8,247          12 min     45.5 GB  170 at its end
+=========== ============== ========== ======== ==============
+
+The route did not converge as R14's had, and it could not end within the
+session, so it was stopped in its fourth iteration, after 14,752 s for the
+stage with a peak of 49.0 GB by GNU time. Up to 15 GB went to swap while
+R18's placement ran beside it. R17b has no routed database, and the
+violations by layer after iteration 1 were mostly end-of-line keep-out,
+spacing and shorts on M2 and M3. Why this database routes worse than R14's
+(3,719 clock pads against R14's chained tree, and the repairs on the global
+routes) was not read.
+
+Where the router's memory goes
+------------------------------
+
+Two scratch runs of the same route, stopped early, tested whether the
+memory is held by the allocator rather than by the router. With glibc's
+arenas limited to two (``MALLOC_ARENA_MAX=2``), pin access alone used 2.5 h
+of processor time against about one hour, with up to 221,000 context
+switches a second, and the run was stopped before its first iteration. The
+virtual machine's processors then lost about 60% of their time to the host
+(steal time in ``vmstat``), so only its processor time is compared. With
+jemalloc preloaded, pin access took 3 min 59 s and the first iteration grew
+from 24.5 to 36.2 GB in four minutes, as R14's did with glibc (19.5 GB at
+10% and 31.3 GB at 20%). The memory is therefore live data.
+
+In OpenROAD's public router source (``FlexDR.cpp``), each iteration makes
+all its work units up front and runs them in four checkerboard groups. A
+group's units, up to 1,024 at once, all finish before any of them commits its
+result and is freed. The die has 616 by 310 global routing cells of
+0.57 um, so the 7-cell units number about 3,960 and a group about 990, which
+all run as one batch. Each unit reads its box with a 2 um margin on each
+side (the router's ``MTSAFEDIST``). In R14's log the memory rises to
+39.2 GB at 30% of the first iteration and stays there, as a group of about a
+quarter of the die held at once predicts. The thread count does not change it (R8: past 38 GB at
+4 threads), and the tool gives no setting for the batch size. Larger global
+routing cells would make fewer, larger units with less margin in all, but
+they also change the global route; that was not tried.
+
 Not done
 --------
 
-* R17b was not routed in detail: the detailed route took 10,771 s at 12
-  threads in R14, longer than the session had left. Its build holds
-  ``route_repaired.odb`` for the next detailed route.
+* R17b's detailed route was stopped in its fourth iteration (above), so it
+  has no routed, extracted or signed-off figure.
 * The flops' spread at global route is the flow's own figure at the global
   routes' parasitics. Detailed routing and extraction may move it again; the
   sign-off clock checks were not run.

@@ -77,8 +77,19 @@ such nets make late and pads the leaf groups again on the global routes
 (a8ec0be, 539329c); in trial R17b the flops then spread 25.7 ps at SS on the
 global routes, and the stage ended at setup -125.1 ps, TNS -2.1 ns and hold
 -1.3 ps with no overflow. A second setup repair on the stored global routes,
-now a stage of its own (197a906), took it to -68.0 ps, -0.4 ns and -1.3 ps;
-not yet routed in detail (`runs/r17_route_clock.rst`).
+now a stage of its own (197a906), took it to -68.0 ps, -0.4 ns and -1.3 ps
+(`runs/r17_route_clock.rst`).
+R17b's detailed route did not converge as R14's had (10,356 violations
+after three iterations, against 5,258) and was stopped in its fourth, so
+R17b has no routed figure. The router holds about a quarter of the
+die's work units at once, whatever the thread count, which is what brings
+its peak near the machine's 48 GB (`runs/r17_route_clock.rst`, "Where the
+router's memory goes"). The worst paths of R17b started in the 50 um pocket
+between the west core edge and the west forest store pair, and the floorplan
+now places both store pairs one channel from their core edges (885db94).
+Trial R18 placed R16's netlist that way at setup +1.6 ps with ideal clocks,
+against R16's -20.3 ps, and has not yet been through the clock tree or
+global routing (`runs/r18_store_edges.rst`).
 
 ## Targets and results
 
