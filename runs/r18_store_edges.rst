@@ -48,7 +48,9 @@ Not done
 * R18 was judged at placement only. Its clock tree, global route and the
   clock nets round the store pairs were not run, so whether the detours of
   R16 go away is not known.
-* R18 ran at 3 threads and the flow's default is 8, so the placement that
-  ``make`` builds now differs from R18's.
+* R18 ran at 3 threads and the flow's default is 8. A fresh clone of
+  a51ee1b ran the stages through global placement at 8 threads, and its
+  global placement timing report equalled R18's byte for byte; detailed
+  placement at 8 threads was not run.
 * The outer pin edge of each store pair now faces a 19 um channel at the
   core edge. Whether that channel routes without overflow was not read.
