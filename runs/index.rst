@@ -28,7 +28,7 @@ R15  d46abf2   global route, trial          -154.9   -65.1    -46.0    0        
 R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
 R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
 R17b 539329c   detailed route, stopped      -68.0    -0.4     -1.3     0        not run  not read not read
-R18  885db94   detailed placement, trial    +1.6     0.0      8.4      not run  not run  112,133  31,348
+R18  885db94   global route, trial          +28.7    0.0      -0.4     0        not run  130,526  33,277
 ==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -78,9 +78,12 @@ route stage's database; after the global route stage alone they were
 fourth iteration with 8,247 violations, so it has no routed figure
 (``r17_route_clock.rst``).
 R18 placed R16's netlist on the floorplan of 885db94, which moves the
-forest store pairs to the core edges, at 3 threads; its figures are the
-flow's own after detailed placement with ideal clocks, and its area the
-design area there (``r18_store_edges.rst``).
+forest store pairs to the core edges, at 3 threads (setup +1.6 ps, TNS 0 and
+hold 8.4 ps with ideal clocks, 112,133 cells, 31,348 um2), and again at
+8 threads with the same figures, from which it went on through the clock
+tree and global routing; its figures are the flow's own after the second
+setup repair on the global routes, and its cells and area those of that
+database (``r18_store_edges.rst``).
 
 Records:
 

@@ -261,7 +261,54 @@ side (the router's ``MTSAFEDIST``). In R14's log the memory rises to
 quarter of the die held at once predicts. The thread count does not change it (R8: past 38 GB at
 4 threads), and the tool gives no setting for the batch size. Larger global
 routing cells would make fewer, larger units with less margin in all, but
-they also change the global route; that was not tried.
+they also change the global route; that was not tried. Larger units of the
+same global routing cells were tried instead (next section).
+
+Larger work units, first iteration only
+---------------------------------------
+
+The router's single-step mode (``detailed_route -single_step_dr``, then one
+``drt::step_dr`` call an iteration with the unit size, offset and costs of
+the router's first iteration) lets a Tcl script choose the unit size. Two
+scratch runs on R17b's ``route_repaired.odb`` at 6 threads, beside R18's
+clock tree and global route stages, ran the first iteration with larger and
+smaller units than the default 7 global routing cells. A watchdog stopped a
+run past 30 GB (38 GB for the second), so that R18's stages kept their
+memory. Figures are the router's progress lines, and the peak is the
+resident size that the watchdog read every 30 s.
+
+====================== ============== ============== ==============
+first iteration        5-cell units   10-cell units  R17b, 7 cells
+====================== ============== ============== ==============
+threads                6              6              12
+units (about)          7,690          1,920          3,960
+memory at 10%          24.1 GB        12.9 GB        19.5 GB
+memory at 20%          not reached    20.7 GB        31.4 GB
+memory at 30%          not reached    25.6 GB        39.1 GB
+memory at 70%          not reached    28.3 GB        43.5 GB
+violations at 30%      not reached    12,733         15,317
+violations at 70%      not reached    24,680         31,088
+elapsed at 70%         not reached    60 min         34 min
+peak resident size     30.7 GB        29.5 GB        47.8 GB
+how it ended           stopped past   stopped at     finished with
+                       30 GB, ~12%    70%            69,482
+====================== ============== ============== ==============
+
+Each unit held about 25 MB with 5-cell units, 30 MB with 7 and 40 MB with
+10, about 0.45 to 0.53 MB for each square micron of its box with the 2 um
+margin (47, 64 and 94 um2). A group's units all stay in memory until the
+group ends, so the margin makes small units dear: the 5-cell units held more
+at 10% than the default ones, and the 10-cell units held about a third less
+at the end of the first group (30%), with a sixth fewer violations there and a
+fifth fewer at 70%. At 6 threads
+against 12, the 10-cell units reached 70% in 60 min against 34 min, so they
+were not slower for each thread.
+
+The 10-cell run was stopped at 70% to free the memory for R18's detailed
+route, so its violations after the first iteration, the later iterations and
+whether such a route converges are not known. The flow's detailed routing
+stage still runs the router's own iterations; a route in the single-step
+mode would be a flow change and needs a full route to judge.
 
 Not done
 --------

@@ -42,15 +42,62 @@ placement, exceptions, constrained and sdc passing (lock not applicable).
 The placed stage's layout picture, scaled to ``r18_placed.png``, shows cells
 in the 19 um edge channels beside both pairs.
 
+Clock tree and global route, at 8 threads
+-----------------------------------------
+
+The same floorplan then ran from the clone of a51ee1b (flow inputs equal to
+those of c77605f) at the flow's 8 threads: stitching, detailed placement,
+the clock tree, the tree's repair, global routing and the second setup
+repair (``make route_repair``). Detailed placement at 8 threads gave the
+3-thread figures again (setup +1.6 ps, hold 8.4 ps). Figures are the flow's
+own at SS for setup and FF for hold, on the placement estimates up to the
+tree's repair and on the global routes after it.
+
+===================================== =============== ===============
+figure                                R17b (539329c)  R18
+===================================== =============== ===============
+after the tree's repair: setup        not read        +0.9 ps
+after the tree's repair: hold         not read        3.1 ps
+global route: overflow at its end     0               0
+global route: setup, before repair    -377.0 ps       -21.3 ps
+global route: TNS, before repair      -61.1 ns        -0.33 ns
+global route: hold, before repair     -97.5 ps        -7.4 ps
+cells moved off detoured clock nets   not read        0
+leaf pads after the clock passes      3,719           2,455
+flops of clk after the passes         390.1-415.8 ps  376.5-414.3 ps
+setup after the passes                -252.6 ps       -37.9 ps
+nets buffered toward far loads        370             212
+setup repair: start, own end          -549.7, -15.4   -37.8, +25.9 ps
+end of the global route stage: setup  -125.1 ps       +9.8 ps
+end of the global route stage: hold   -1.3 ps         -0.4 ps
+second setup repair: setup            -68.0 ps        +28.7 ps
+second setup repair: TNS              -0.4 ns         0.0 ns
+second setup repair: hold             -1.3 ps         -0.4 ps
+global route stage: time, peak        5,353 s, 4.8 GB 3,446 s, 5.0 GB
+second setup repair: time, peak       924 s, 4.1 GB   300 s, 4.2 GB
+cells without taps after the repair   not read        130,526
+design area after the repair          not read        33,277 um2
+===================================== =============== ===============
+
+The global router needed six extra iterations to clear its first overflow
+and ended with none; its first route took 281 s against R17b's 832 s. With no
+clock net detoured late, the route stage's first pass moved no clock cell,
+and the pads fell by a third. The flops of ``clk`` spread 37.8 ps on the
+global routes against R17b's 25.7 ps, within the 80 ps of the register skew
+target; the spread is the flow's own figure, not the project's target check.
+
+R18's setup after the second repair is 1.3 ps short of the 30 ps with which
+detailed routing is meant to start. Its detailed route started on that
+database (``make route`` at the flow's 12 threads), since no path is below
+zero and only one endpoint is below the margin. The hold repair of the
+global route stage took 1,266 s for one buffer (R17b: 1,496 s for four).
+
 Not done
 --------
 
-* R18 was judged at placement only. Its clock tree, global route and the
-  clock nets round the store pairs were not run, so whether the detours of
-  R16 go away is not known.
-* R18 ran at 3 threads and the flow's default is 8. A fresh clone of
-  a51ee1b ran the stages through global placement at 8 threads, and its
-  global placement timing report equalled R18's byte for byte; detailed
-  placement at 8 threads was not run.
-* The outer pin edge of each store pair now faces a 19 um channel at the
-  core edge. Whether that channel routes without overflow was not read.
+* The store pairs' outer pin edges face 19 um channels at the core edges;
+  the global route ended without overflow, but the channels' own congestion
+  was not read from the congestion map.
+* The worst paths after the second repair were not grouped by unit.
+* The flops' spread is on the global routes; the project's skew target check
+  and sign-off's clock checks were not run.

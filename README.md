@@ -88,8 +88,18 @@ router's memory goes"). The worst paths of R17b started in the 50 um pocket
 between the west core edge and the west forest store pair, and the floorplan
 now places both store pairs one channel from their core edges (885db94).
 Trial R18 placed R16's netlist that way at setup +1.6 ps with ideal clocks,
-against R16's -20.3 ps, and has not yet been through the clock tree or
-global routing (`runs/r18_store_edges.rst`).
+against R16's -20.3 ps. At the flow's 8 threads its global route read
+-21.3 ps before repair (R17b: -377.0 ps), no clock cell had to move off a
+detoured clock net, the flops of `clk` spread 37.8 ps, and after the second
+setup repair it read setup +28.7 ps, TNS 0 and hold -0.4 ps with no
+overflow, 1.3 ps short of the 30 ps margin (`runs/r18_store_edges.rst`).
+The global route stage took 3,446 s against R17b's 5,353 s.
+In two scratch first iterations on R17b's database, work units of 10 global
+routing cells held about a third less memory than the router's default 7 at
+the end of the first checkerboard group, with a sixth fewer violations;
+units of 5 held more, since each unit reads a 2 um margin round its box
+(`runs/r17_route_clock.rst`, "Larger work units, first iteration only").
+The flow still routes with the router's own iterations.
 
 ## Targets and results
 
