@@ -64,7 +64,7 @@ INPUTS_views = flow/views.tcl $(FLOW_LATE) constraints/rinca_ufd_shift.sdc
 
 $(BUILD)/inputs/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(FLOW_ENV) $(if $(filter route,$*),ROUTE_THREADS=$(ROUTE_THREADS))'; sha256sum $(INPUTS_$*); } > $@.new
+	@{ echo '$(FLOW_ENV) $(if $(filter route eco,$*),ROUTE_THREADS=$(ROUTE_THREADS))'; sha256sum $(INPUTS_$*); } > $@.new
 	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
 	elif cmp -s $@.new $@; then rm $@.new; \
 	else mv $@.new $@; fi
@@ -115,9 +115,12 @@ $(BUILD)/routed.odb: $(BUILD)/route_repaired.odb $(BUILD)/inputs/route.sum
 $(BUILD)/routed.spef: $(BUILD)/routed.odb $(BUILD)/inputs/extract.sum
 	$(FLOW_ENV) $(STAGE_TIME) $(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 
-# its router, at 8 threads, peaked near 45 GB on a route that starts clean (run R3)
+# its router peaked near 45 GB on a route that starts clean (run R3), whatever the thread count, and
+# routes every wire again where the touched nets do not route alone, so it runs at the detailed
+# route's thread count
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/inputs/eco.sum
-	$(FLOW_ENV) $(STAGE_TIME) $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(STAGE_TIME) openroad -no_init -threads $(ROUTE_THREADS) -exit \
+	  -log $(BUILD)/eco.log flow/eco.tcl
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/inputs/final.sum
 	$(FLOW_ENV) $(STAGE_TIME) $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl

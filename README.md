@@ -252,8 +252,9 @@ its SIGNOFF PASS signs the slice off. `make model` needs Debian's `rumur`.
 database there. A stage runs again when the content of its inputs (scripts,
 settings, constraints, RTL and the make variables) changes: each stage keeps
 checksums of its inputs in `build/rinca_ufd/inputs/`, and the database of the
-stage before it counts by date. Detailed routing runs with `ROUTE_THREADS`
-(12), the other stages with `THREADS` (8). Every stage up to global routing
+stage before it counts by date. Detailed routing and the ECO, whose route may
+take every wire again, run with `ROUTE_THREADS` (12), the other stages with
+`THREADS` (8). Every stage up to global routing
 repeats exactly at a fixed count; detailed routing did not (runs R4 and R5).
 Each detailed route takes up to 48 GB, so a 48 GB machine needs swap, and
 no two detailed routes may run at once. Every stage appends its elapsed time
