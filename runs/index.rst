@@ -28,7 +28,7 @@ R15  d46abf2   global route, trial          -154.9   -65.1    -46.0    0        
 R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  not run  not read 32,961
 R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
 R17b 539329c   detailed route, stopped      -68.0    -0.4     -1.3     0        not run  not read not read
-R18  885db94   global route, trial          +28.7    0.0      -0.4     0        not run  130,526  33,277
+R18  885db94   detailed route, stopped      +28.7    0.0      -0.4     0        not run  130,526  33,277
 ==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design
@@ -83,7 +83,8 @@ hold 8.4 ps with ideal clocks, 112,133 cells, 31,348 um2), and again at
 8 threads with the same figures, from which it went on through the clock
 tree and global routing; its figures are the flow's own after the second
 setup repair on the global routes, and its cells and area those of that
-database (``r18_store_edges.rst``).
+database. Its detailed route was stopped at 90% of its third iteration with
+7,965 violations, so it has no routed figure (``r18_store_edges.rst``).
 
 Records:
 

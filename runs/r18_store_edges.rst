@@ -92,9 +92,43 @@ database (``make route`` at the flow's 12 threads), since no path is below
 zero and only one endpoint is below the margin. The hold repair of the
 global route stage took 1,266 s for one buffer (R17b: 1,496 s for four).
 
+Detailed route, stopped
+-----------------------
+
+``make route`` (the router's own iterations, 12 threads) started on R18's
+repaired database at 01:33 UTC, with nothing else running. Pin access took
+7 min 7 s. The session had to land with no run going, so the route was
+stopped at 05:21 UTC, at 90% of iteration 2; it has no routed
+database.
+Figures are the router's own.
+
+========================= ============== ============== ==============
+iteration                 R18            R17b           R14
+========================= ============== ============== ==============
+0: violations             59,913         69,482         49,507
+0: elapsed                69 min         64 min         48 min
+1: violations             10,391         13,349         7,554
+1: elapsed                78 min         92 min         62 min
+2: violations             7,965 at 90%   10,356         5,258
+2: elapsed                59 min to 90%  63 min         33 min
+router's peak memory      47.8 GB        47.8 GB        47.8 GB
+stage peak (GNU time)     49.0 GB        49.0 GB        48.9 GB
+stage time                13,653 s,      14,752 s,      10,771 s,
+                          stopped        stopped        finished
+========================= ============== ============== ==============
+
+R18's first two iterations left fewer violations than R17b's and more than
+R14's, most of them on M2 and M3 (after iteration 1: 3,615
+end-of-line keep-out and 844 spacing violations on M2, 1,602 spacing on M3).
+The machine's swap held up to 10 GB while the router held 47 GB. At 90% of
+iteration 2 R18 had 7,965 violations, against R17b's 10,356 and
+R14's 5,258 after theirs; R14's fourth iteration then fell to 170.
+
 Not done
 --------
 
+* R18 has no routed database, so no extracted, ECO or sign-off figure.
+  Whether its route converges as R14's did is not known.
 * The store pairs' outer pin edges face 19 um channels at the core edges;
   the global route ended without overflow, but the channels' own congestion
   was not read from the congestion map.

@@ -93,7 +93,11 @@ against R16's -20.3 ps. At the flow's 8 threads its global route read
 detoured clock net, the flops of `clk` spread 37.8 ps, and after the second
 setup repair it read setup +28.7 ps, TNS 0 and hold -0.4 ps with no
 overflow, 1.3 ps short of the 30 ps margin (`runs/r18_store_edges.rst`).
-The global route stage took 3,446 s against R17b's 5,353 s.
+The global route stage took 3,446 s against R17b's 5,353 s. R18's detailed
+route left 59,913, then 10,391 violations after its first two iterations
+(R17b 69,482 and 13,349, R14 49,507 and 7,554) and was stopped at 90% of its
+third with 7,965, so that the session could land with no run going; R18 has
+no routed figure.
 In two scratch first iterations on R17b's database, work units of 10 global
 routing cells held about a third less memory than the router's default 7 at
 the end of the first checkerboard group, with a sixth fewer violations;
