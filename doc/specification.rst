@@ -709,6 +709,17 @@ The feedthrough's two stations are the only registers of the bus. The wire
 between them crosses the die's full width, about 310 um, which with repeaters
 takes about 250 ps at the slow corner, well inside one period.
 
+Slide time
+~~~~~~~~~~
+
+With uncorrelated detection events at 3% of the window's vertices, a slide
+must take at most 15,300 cycles on average (17 us at one round a
+microsecond), and the slide time must scale about inversely with the engine
+count. The scaling is held to a ratio of at least 1.8 between the slide time
+on the lower half of the engines and on all of them, for the same stream from
+a core reset, which allows 10% below inverse scaling. The model chapter
+(section What binds) gives the phases that set both figures.
+
 Floorplan
 ---------
 
@@ -851,7 +862,9 @@ feedthrough at the ports. Its runs:
 run                   content
 ===================== ================================================================
 ``test=workload``     saturated uncorrelated 3% stream, masks, ``FIGURE slide_cycles``,
-                      ``hop_cycles`` and ``ft_cycles``
+                      ``hop_cycles`` and ``ft_cycles``, then the same stream on the
+                      lower half of the engines, ``FIGURE half_engine_slide_cycles``
+                      and ``half_engine_slide_ratio``
 ``test=wrap``         windows across round index 255 to 0
 ``test=pheno``        phenomenological noise at 3% density
 ``test=engines``      one, two and all engines, and each engine alone

@@ -88,6 +88,11 @@ module = "ufd_regs"
 text = ["end else if (grow_cap) begin", "last_rounds <= (capped | grow_cap) ? GROWTH_LIMIT"]
 reason = "grow_cap needs 64 growth rounds, but every check lies at most eight edges from a north or south boundary edge (rows 1 to 16), and an odd cluster contains one that was odd in every earlier round and grew half an edge in each, so it reaches the boundary within 16 rounds and stops growing"
 
+# half the engines must take about twice as long on the workload stream (specification, section Slide time)
+[[goal]]
+figure = "bench_half_engine_slide_ratio"
+min = 1.8
+
 # own checks on damaged copies of the built files
 # -o keeps make from remaking the damaged file, and so the flow stages before it, in the copy
 # hand-off views, committed by make views-commit from the run that the README reports

@@ -44,6 +44,7 @@ module rinca_ufd_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5546_4431;
   localparam logic [7:0] ENGINE_MASK = 8'((1 << ENGINES) - 1);
+  localparam logic [7:0] HALF_ENGINE_MASK = 8'((1 << (ENGINES / 2)) - 1);
   localparam logic [31:0] CTRL_RESET = {16'h0000, ENGINE_MASK, 8'h01};
   localparam logic [31:0] CTRL_FLUSH = 32'h0000_0002;
   localparam logic [31:0] CTRL_FIELDS = {16'h0000, ENGINE_MASK, 8'h03};
@@ -1670,6 +1671,7 @@ module rinca_ufd_tb;
   task automatic test_workload();
     logic [31:0] value;
     int slide_cycles;
+    int half_cycles;
     string names [$];
 
     start_up();
@@ -1737,6 +1739,21 @@ module rinca_ufd_tb;
     ft_mode = FT_IDLE;
     wait_cycles(4);
     check_feedthrough();
+
+    // the same stream on the lower half of the engines
+    core_reset();
+    wait_pclk(6);
+    write_register(ADDRESS_CTRL, {16'h0, HALF_ENGINE_MASK, 8'h01});
+    expect_register($sformatf("engine mask %02h", HALF_ENGINE_MASK), ADDRESS_CTRL, {16'h0, HALF_ENGINE_MASK, 8'h01});
+    play_cases(names, 120000);
+    half_cycles = mean_interval(1'b1, 0, transfer_cycles.size() - 1);
+    if (half_cycles > 0 && slide_cycles > 0) begin
+      $display("FIGURE half_engine_slide_cycles %0d", half_cycles);
+      $display("FIGURE half_engine_slide_ratio %0.3f", real'(half_cycles) / real'(slide_cycles));
+      pass($sformatf("slide time on %0d engines measured over %0d steady slides", ENGINES / 2, transfer_cycles.size() - 2));
+    end else begin
+      fail("no steady slides to measure on half the engines");
+    end
   endtask
 
   task automatic check_feedthrough();
