@@ -25,6 +25,9 @@ target check      ``targets_port_moved``      ``cor_flip[0]`` moved to the south
                                               the final database
 listed misses     ``pending_hop_row_dropped`` the hop 4-5 row taken out of the pending      ``target_hop_4_5_response_station_to_result:
                                               list                                          NOT LISTED``
+listed misses     ``targets_report_cut``      the target report cut after its listed row    ``ends before the target check's closing
+                                              ``clk skew at ss, srams aside``, as a crash   line``
+                                              or a kill leaves it
 scan shift        ``scan_input_moved``        scan input of the middle flop of the longest  ``problems in the chains``
                                               chain moved back one place, so that the flop
                                               before it drops out
@@ -38,9 +41,10 @@ LEF check         ``lef_pin_moved``           first shape of ``cor_flip[0]`` mov
 
 The target check fails on the clean build as well, on the misses that the
 pending list holds, so its entry ends in the listed-misses check, as
-``make signoff`` does. The listed-misses check runs only after a report
-whose last line is the target check's count of failures, so that a target
-check that stops early is not taken for a catch.
+``make signoff`` does. The listed-misses check itself fails on a report
+whose last line is not the target check's closing line, or whose count of
+failures differs from its FAIL lines, so that a target check that stops
+early is neither taken for a catch nor passed as a listed miss.
 
 Words were chosen that a crash of the check cannot print. A scan-shift or
 four-state run that breaks off also prints its label and ``FAIL``, so those
@@ -106,6 +110,42 @@ Lines from the planted copies::
     lef-check: mismatch: cor_flip[0]: LEF M5 104.304 177.036 104.328 177.12 has no equal in the GDS
     lef-check: mismatch: cor_flip[0]: GDS M5 103.104 177.036 103.128 177.12 has no equal in the LEF
     lef-check: FAIL, 2 mismatches
+
+Cut report
+----------
+
+Up to commit 3b43cea, the listed-misses check read
+only the FAIL lines of the report. A report that ended at a listed FAIL row,
+as a target check that crashes or is killed after that row leaves it, then
+passed as every miss listed, and ``make signoff`` kept its status at 0,
+although the pin sides, the hop stages and the feedthrough stages had not
+been measured. The guard against this stood only in the command of the
+``targets_port_moved`` entry, which grepped for the closing line, and not in
+the path of ``make signoff``. The check now requires the closing line, and
+the ``targets_report_cut`` entry plants the cut.
+
+The entry has not been run by sign-off's faults check, because the machine
+of this change held no final database (its build folder was lost with the
+machine). Its build line and its command were run by hand on a hand-written
+report in the target check's format, three rows ending at a listed
+``clk skew at ss, srams aside`` FAIL row, with the check before and after the
+change::
+
+    == cut, before
+    target_clk_skew_at_ss_srams_aside: listed
+    exit 0
+    == cut, after
+    cut.rpt: ends before the target check's closing line, after: clk skew at ss, srams aside
+    exit 1
+
+The same report with a hop row and ``target check: 2 failures`` after the
+skew row passed before and after (both rows listed), and with
+``target check: 3 failures`` it passed before and failed after
+(``2 FAIL lines against the closing line's 3 failures``). An empty report
+fails after the change as well. The entry needs a FAIL on the skew row: when
+that miss is closed, its build line stops with an error, which sign-off
+reports as an entry that can't run, and the entry must move to another
+listed row.
 
 Limits
 ------

@@ -124,15 +124,22 @@ says = "u_ingest.u_ring.u_macro is placed R180"
 needs = ["build/rinca_ufd/floorplan.odb", "build/rinca_ufd/placed.odb"]
 
 # the target check fails on the clean copy too, on the rows of signoff/pending, so the listed-misses check
-# decides, and only after a report that reached its last line
+# decides, as in make signoff
 [[fault]]
 name = "targets_port_moved"
 build = "openroad -no_init -threads 1 -exit tests/faults/move_port.tcl"
 command = """make THREADS=1 -o build/rinca_ufd/floorplan.odb -o build/rinca_ufd/final.odb targets \
-  || { grep "^target check: [0-9]* failures$" build/rinca_ufd/targets.rpt \
-  && python3 scripts/listed_misses.py build/rinca_ufd/targets.rpt; }"""
+  || python3 scripts/listed_misses.py build/rinca_ufd/targets.rpt"""
 says = "target_ports_cor: NOT LISTED"
 needs = ["build/rinca_ufd/floorplan.odb", "build/rinca_ufd/final.odb", "build/rinca_ufd/final.spef"]
+
+# a target check that stops after a listed miss, as a crash or a kill leaves its report
+[[fault]]
+name = "targets_report_cut"
+build = "grep -q '^clk skew at ss, srams aside .*FAIL$' build/rinca_ufd/targets.rpt && sed -i '/^clk skew at ss, srams aside .*FAIL$/q' build/rinca_ufd/targets.rpt"
+command = "python3 scripts/listed_misses.py build/rinca_ufd/targets.rpt"
+says = "ends before the target check's closing line"
+needs = ["build/rinca_ufd/targets.rpt"]
 
 [[fault]]
 name = "pending_hop_row_dropped"

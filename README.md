@@ -274,4 +274,6 @@ abstract) or takes a row out of the pending list there, and then runs the
 check's make target with `-o` on that file, so that the copy rebuilds
 nothing. The liberty check has no entry, because it fails on the clean views.
 The entries have been tried on copies of run R5's products (run record "Own
-checks on bad inputs").
+checks on bad inputs"), except `targets_report_cut`, which cuts the target
+report after a listed row and has been tried only by hand (same record,
+section Cut report).
