@@ -113,6 +113,7 @@ The flow still routes with the router's own iterations.
 | hold at FF | no miss | 4.5 ps of slack | sign-off, run R5 |
 | scan shift at 100 MHz | no miss | setup 546 ps and hold 4.5 ps of slack | sign-off, run R5 |
 | slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open); 20,796 at commit b1cd528 (bitmap frontier) | bench `test=workload`, run R5; sign-off bench at b1cd528 |
+| slide time against the engine count, the same stream | about inversely: at least 1.8 times as long on half the engines | 1.271 (open): 26,438 cycles on two engines, 20,809 on four; 1.091 at ENGINES = 8 (20,812 on four, 19,081 on eight) | sign-off bench `test=workload` at commit a3c9e5b; scratch build of the same bench at ENGINES = 8 |
 | find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; stage 4 to 5 misses 1.111 ns by 4.5 ps in routed timing (open; met by 2.9 ps in R4), the others keep 13 ps or more | bench, and target check on run R5 |
 | feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (477, 578 and 470 ps of slack) | bench, and target check on run R5 |
 | flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R5 |
@@ -129,6 +130,15 @@ The flow still routes with the router's own iterations.
 | clock | port registers within 55.6 ps of the mean | 64.7 ps at SS (open); mean arrival 322 ps, skew 131 ps at SS | sign-off, run R5 |
 | SRAM clock lead | withdrawn from the plan; setup and hold at every SRAM pin bind | -47.1 to 41.7 ps at SS, as a figure | target check, run R5 |
 | register skew at SS, SRAMs aside | at most 80 ps (closure target) | 144.8 ps (open) | target check on run R5's final database |
+
+The slide time does not scale with the engine count. In the bench's
+workload run the peel takes 7,447 of the 20,809 cycles of a slide on four
+engines and 7,452 cycles on eight (scratch build), because the four peel
+lanes, one for each forest store, work whatever the engine count. Growth
+takes 9,561 and 7,833 cycles, because it is bound by the engines' request
+ports and the banks' write-back cycles rather than by the number of engines
+(model chapter, section What binds). A peel that scales with the engines
+changes the architecture, and the miss stands in `signoff/pending`.
 
 The statement of work estimated about 52,000 cells. The full slice at
 ENGINES = 4, the smallest count it accepts, synthesizes to about twice that
