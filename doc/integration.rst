@@ -17,26 +17,26 @@ Every signal pin lies on the outline, on the edge and layer that the
 floorplan gives its interface (*RINCA-UFD slice specification*, section
 Floorplan). Pins on M5 are 0.024 um wide and reach 0.084 um into the block,
 pins on M7 are 0.032 um wide and reach 0.069 um, and the west and east pins
-on M4 and M6 have the same sizes turned. Spans run from the south-west corner
+on M4 and M6 are 0.024 and 0.032 um wide and reach 0.084 um. Spans run from the south-west corner
 of the outline, along x on the south and north edges and along y on the west
 and east edges.
 
 =================================== ====== ======= ====== =================
 interface                           edge   layers  pins   span (um)
 =================================== ====== ======= ====== =================
-syndrome (``syn_*``)                south  M5, M7   154   24.336 to 50.892
+syndrome (``syn_*``)                south  M5, M7   154   23.952 to 50.604
 correction (``cor_*``)              north  M5, M7   299   94.620 to 257.100
-feedthrough in (``ft_in_*``)        west   M4, M6   265   64.812 to 83.916
-feedthrough out (``ft_out_*``)      east   M4, M6   265   61.840 to 83.916
+feedthrough in (``ft_in_*``)        west   M4, M6   265   57.168 to 82.512
+feedthrough out (``ft_out_*``)      east   M4, M6   265   57.168 to 82.512
 APB, ``pclk`` and ``presetn``       south  M5        84   266.124 to 274.092
 clock, reset and test inputs        south  M5, M7    20   142.092 to 143.724
 scan outputs                        south  M5        16   194.604 to 196.044
 =================================== ====== ======= ====== =================
 
 The correction pins reach 0.084 um into the block on both layers, at an even
-step in bit order. Their span is the floorplan's of trial R10 (commit
-bd32920 with the spread pins), since no LEF abstract has been written since
-the change; the other spans come from run R5's LEF abstract.
+step in bit order. Bit k of ``ft_out`` sits on the layer and at the height of
+bit k of ``ft_in``. The spans are pin centres in the committed LEF abstract
+(``views/``), which was written from run R12's final database.
 
 The clock, reset and test inputs are ``clk``, ``rst_n``, ``scan_en``,
 ``test_mode`` and ``scan_in[15:0]``, all on M5 but ``rst_n`` and
@@ -129,24 +129,21 @@ Feedthrough between slices
 
 The slices stand in a row, and the sequencer bus enters each slice at its
 west edge and leaves at its east edge two ``clk`` cycles later, through one
-register station against each edge. The east pins of one slice face the
-west pins of the next, but the two edges do not match: no bit of the 265 has
-its ``ft_out`` pin at the height and on the layer of its ``ft_in`` pin, so
-two slices can't be abutted pin to pin. The top must leave a channel between
-neighbours and route the bus through it.
+register station against each edge. Since every ``ft_out`` pin faces the
+``ft_in`` pin of the same bit on the same layer, two slices abut pin to pin
+with no channel, and the top draws no wire of the bus between them.
 
-Every wire of the bus changes height in the channel. With each wire on a
-track of its own on M5 (0.048 um pitch) or M7 (0.064 um pitch), which give
-36.5 vertical tracks a micron, the 265 wires need at least 7.3 um, or 9.7 um
-with the router at 75% of the tracks.
-
-Between two slices whose clock pins see the same edge, the path runs from
-the east station of one slice through the channel to the west station of the
-next. The two 390 ps budgets together cover 780 ps of the 1,078 ps left after
-the uncertainty, so the path keeps the feedthrough out and in setup slacks
-less 298 ps, less the channel's delay: 561 ps at SS in R5. The hold check of
-the same path keeps both hold slacks plus the 8 ps of hold uncertainty, plus
-the channel's delay, at least 51 ps at FF in R5.
+Between two abutted slices whose clock pins see the same edge, the path runs
+from the east station of one slice through its ``ft_out`` pin straight into
+the ``ft_in`` pin and the west station of the next. The two 390 ps budgets
+together cover 780 ps of the 1,078 ps left after the setup uncertainty, so
+the path keeps the feedthrough out and in setup slacks less 298 ps, which is
+561 ps at SS with R5's slacks (446.6 and 412.8 ps). Its hold check keeps both
+hold slacks plus the 8 ps of hold uncertainty that the two checks count
+twice, 51 ps at FF with R5's slacks (24.6 and 18.5 ps). R5's slacks were
+timed with its own pin positions, which did not yet match across the edges.
+A skew between the clock pins of the two slices comes off one of these
+margins.
 
 Supplies and power grid
 -----------------------

@@ -21,7 +21,9 @@ presetn    in     APB reset, active low, asynchronous
 Both resets are synchronized inside the block into a synchronous reset of
 their own clock domain. A reset takes effect two edges of its clock after the
 port falls, so the clock must run during a reset. ``test_mode`` bypasses both
-synchronizers.
+synchronizers. ``pclk`` may stop while no APB transfer is in progress. The
+decoder and the registers run on ``clk``, and ``apb_irq`` follows once
+``pclk`` runs again.
 
 Ports
 -----
@@ -98,12 +100,14 @@ Registers
 
 Registers are 32 bits wide at word addresses. Fields not listed read as zero
 and ignore writes, and so do writes to read-only registers. An access to an
-address not listed, or not a multiple of four, ends at once with
-``apb_pslverr`` and has no effect. Registers not given a reset value below
-reset to zero. Every register lives in the ``clk`` domain. An APB transfer
-takes at least six ``pclk`` cycles, because the request and the acknowledge
-each cross between the clocks through a two-flop synchronizer, with the
-address, direction and data held while they cross.
+address that is not a multiple of four ends after one wait state with
+``apb_pslverr``. An access to any other address not listed crosses to the
+core as a register access does and ends with ``apb_pslverr``. Neither has an
+effect. Registers not given a reset value below reset to zero. Every register
+lives in the ``clk`` domain. An APB transfer that crosses to the core takes at
+least six ``pclk`` cycles, because the request and the acknowledge each cross
+between the clocks through a two-flop synchronizer, with the address,
+direction and data held while they cross.
 
 ======= ============= ==== ===================================================
 address name          type description
@@ -115,9 +119,9 @@ address name          type description
 0x010   IRQ_ENABLE    RW   bits 2:0 enable the ERRORS flags onto ``apb_irq``
 0x014   SLIDES        RO   slides committed since reset (wraps at 2^32)
 0x018   SLIDE_CYCLES  RO   bits 15:0 ``clk`` cycles of the last slide, load to peel; bits 31:16 those of its peel
-0x01C   GROW_ROUNDS   RO   bits 6:0 growth rounds of the last slide
+0x01C   GROW_ROUNDS   RO   bits 6:0 growth rounds of the last slide that started with an active cluster (grow passes), 64 at the limit
 0x020   OVERFLOWS     RO   reads zero (below)
-0x024   HOP           RO   bits 3:0 longest uncontended hop in cycles, bits 15:8 vertex banks reached
+0x024   HOP           RO   bits 3:0 longest uncontended hop in cycles, bits 15:8 vertex banks reached, both since the core reset
 0x028   SEQ_ERRORS    RO   round-sequence errors since reset
 0x02C   ROUNDS        RO   rounds accepted since reset
 ======= ============= ==== ===================================================
@@ -224,8 +228,10 @@ aborted transfer to fall before it raises a new request, so a transfer in the
 first cycle after ``presetn`` rises completes normally, with extra wait states.
 
 While the core is in reset no port accepts a transfer: ``syn_ready`` and
-``cor_valid`` are low and APB transfers end with an error. A round offered in
-the first cycle after the core leaves reset is accepted.
+``cor_valid`` are low and APB transfers end with an error. ``syn_ready`` is
+low from the second ``clk`` edge after ``rst_n`` falls, and ``cor_valid`` from
+the third, so a mask on offer can still be taken at the third edge. After
+``rst_n`` rises, a round is accepted from the third ``clk`` edge.
 
 Meetings
 --------
@@ -275,7 +281,8 @@ Registers:
    * - the engine mask written while a slide runs
      - The running slide keeps its mask.
      - untested
-   * - flush requested while enable is clear, or by the write that clears it
+   * - flush requested with a round held while enable is clear, or by the
+       write that clears it
      - The flush stays pending, with ``syn_ready`` low and no slide, until
        enable is set. A CTRL write with flush at 0 does not cancel it.
      - ``test=flush``
@@ -284,8 +291,9 @@ Registers:
      - ``test=flush`` (pending behind a stalled mask), untested in the cycle
        in which the flush ends
    * - flush requested with no round held
-     - The flush ends at once with no slide. ``syn_ready`` is low for one
-       cycle, the second after the write reaches the core.
+     - The flush ends at once with no slide, whether enable is set or clear.
+       ``syn_ready`` is low for one cycle, the second after the write reaches
+       the core.
      - ``test=apb``, ``test=seqerr``
 
 Ports:
@@ -348,8 +356,8 @@ Resets:
      - The mask is dropped and ``cor_valid`` falls.
      - ``test=resets``
    * - a round offered during ``rst_n`` and in the first cycle after
-     - The round is not accepted in reset and is accepted in the first cycle
-       after.
+     - The round is not accepted in reset and is accepted from the third
+       ``clk`` edge after ``rst_n`` rises.
      - ``test=resets``
    * - feedthrough beats during ``rst_n`` or ``presetn``
      - Every beat comes out once, two cycles later.

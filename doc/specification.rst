@@ -183,7 +183,8 @@ go on while 34 or more rounds are held. When fewer remain, the slice pads the
 window with quiet rounds (no detection events) up to 34 rounds and runs one
 last slide that commits the whole window (C = 34), with the space edges of the
 padded rounds also in the mask, so that nothing is carried. Its round tag is
-the last real round's. A flush with no round held ends at once, with no slide.
+the last real round's. A flush ends in the commit cycle of its last slide, as
+``cor_valid`` rises. A flush with no round held ends at once, with no slide.
 After a flush the detection events start again from an all-zero previous round,
 and the round-sequence check restarts.
 
