@@ -69,7 +69,11 @@ First review
      - major
      - A single sequential peeler kept the slide time from scaling with the engine count.
      - Four peel lanes, one for each forest store, take separate clusters.
-     - Bench ``test=engines`` (slide cycles at 1, 2 and 4 engines).
+     - Bench ``test=engines`` (slide cycles at 1, 2 and 4 engines) and
+       ``test=workload`` (the 3% stream on half the engines). The second misses:
+       two engines take 1.271 times as long as four, against at least 1.8,
+       because the four lanes peel at the same speed whatever the engine
+       count. The miss is listed in the pending list.
    * - DR-11
      - minor
      - The feedthrough band was planned at every M6 track, without the router's capacity reduction and the straps.

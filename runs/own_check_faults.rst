@@ -158,6 +158,11 @@ line stops with an error, which sign-off reports as an entry that can't run.
 When the hop 4-5 miss is closed and its row leaves the pending list, the
 listed-misses entry must move to another row.
 
+A pending row keyed by a whole own check (``scan_shift`` or ``four_state``)
+would let ``make signoff`` pass any failure of that check, a crash included,
+since the loop then only looks for the row. The pending list holds no such
+row.
+
 The planted port exercises only the port rows of the target check, not its
 timing rows. The liberty check has no entry, because it fails on the clean
 views (run record "Liberty read-back on R5's views"). The LEF check's other
