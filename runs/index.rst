@@ -131,6 +131,8 @@ Records:
   the tap limit of the clock tree, tried to global route.
 * ``mutant_survivors.rst``: what each surviving mutant does, and the bench
   checks that now catch the three that change the decoder's timing.
+* ``bench_engine_scaling.rst``: the workload stream on all engines and on
+  half of them, at ENGINES = 4 and in a scratch build at ENGINES = 8.
 
 CI rehearsal
 ------------
@@ -203,3 +205,10 @@ edge), with the locked limits beside the clone, finished with exit 0 in 23
 minutes 59 seconds: lock, design, bench, coverage and mutants passed, the
 early run and the floorplan check passed at 48.99%, and placement read setup
 +0.7 ps and hold 8.5 ps with ideal clocks at 8 threads.
+A rehearsal of commit d38feeb (the half-engine workload run, the
+listed-misses guard and the document corrections), on a newly set-up machine
+without the locked limits beside the clone, finished with exit 0 in 24
+minutes 13 seconds: design, bench (16 of 16, 56 s), coverage and mutants
+(438 s, the three known survivors) passed, the early run and the floorplan
+check passed, and placement read setup +1.6 ps and hold 8.4 ps with ideal
+clocks at 8 threads, R18's figures.
