@@ -1,7 +1,8 @@
 Run records
 ===========
 
-Every run below was made on this machine from the commit named. Figures at
+Every run below was made on a machine of this kind (15 cores, 48 GB) from
+the commit named. R18r is R18's flow rebuilt on another such machine. Figures at
 placement are at the slow corner (SS, 0.63 V, 100 C) with 5% derate on cells
 and nets, 10% on the SRAMs and 33 ps of setup uncertainty, with ideal clocks
 and parasitics estimated from placement.
@@ -29,6 +30,7 @@ R16  479f1d7   clock tree repair, trial     +12.4    0.0      5.4      not run  
 R17  a8ec0be   global route, stopped        -445.7   -50.7    -17.0    0        not run  not read not read
 R17b 539329c   detailed route, stopped      -68.0    -0.4     -1.3     0        not run  not read not read
 R18  885db94   detailed route, stopped      +28.7    0.0      -0.4     0        not run  130,526  33,277
+R18r 885db94   second setup repair, rebuilt +24.2    0.0      9.3      0        not run  130,691  33,290
 ==== ========= ============================ ======== ======== ======== ======== ======== ======== ==========
 
 Cells are the placed standard cells without taps. Area is the placed design

@@ -124,11 +124,64 @@ The machine's swap held up to 10 GB while the router held 47 GB. At 90% of
 iteration 2 R18 had 7,965 violations, against R17b's 10,356 and
 R14's 5,258 after theirs; R14's fourth iteration then fell to 170.
 
+Rebuilt on another machine (R18r)
+---------------------------------
+
+The build folder did not survive a change of machine, so ``make
+route_repair`` ran again from commit 3b43cea's flow inputs (equal to R18's)
+at the flow's 8 threads, from synthesis on, on a machine of the same kind
+with 48 GB and no swap. Detailed placement and the tree's repair gave R18's
+figures again, but the global route did not, and the stages after it
+differ. The global route stage was then run a second time on this machine
+from the same ``cts.odb``, in a scratch build folder, and wrote a
+``route_global.odb`` equal byte for byte to the first (sha256 66bfdab3...),
+with the same figures at every step, in 2,034 s against 2,411 s.
+
+===================================== =============== ===============
+figure                                R18             rebuilt
+===================================== =============== ===============
+detailed placement: setup, hold       +1.6, 8.4 ps    +1.6, 8.4 ps
+after the tree's repair: setup, hold  +0.9, 3.1 ps    +0.9, 3.1 ps
+global route: extra iterations        6               8
+global route: overflow at its end     0               0
+global route: setup, before repair    -21.3 ps        -16.7 ps
+global route: hold, before repair     -7.4 ps         -5.1 ps
+cells moved off detoured clock nets   0               0
+leaf pads after the clock passes      2,455           2,485
+flops of clk after the passes         376.5-414.3 ps  379.8-415.7 ps
+setup after the passes                -37.9 ps        -36.7 ps
+nets buffered toward far loads        212             208
+setup repair: own end                 +25.9 ps        +26.6 ps
+hold repair                           1 buffer,       1,529 buffers,
+                                      1,266 s         967 s
+end of the global route stage: setup  +9.8 ps         +25.4 ps
+end of the global route stage: hold   -0.4 ps         6.5 ps
+second setup repair: setup, TNS       +28.7 ps, 0     +24.2 ps, 0
+second setup repair: hold             -0.4 ps         9.3 ps
+global route stage: time              3,446 s         2,411 s
+second setup repair: time             300 s           142 s
+===================================== =============== ===============
+
+The hold repair started at -9.2 ps on 1,541 endpoints, most of them scan
+inputs (the first, ``g_engine[0].u_engine.g_context[4].u_context.path[4]``),
+and ended at 10.0 ps with 1,529 buffers. After the second repair the worst
+setup paths start at the ``syn_valid`` input and end in the ingest's
+``held`` and ``previous`` registers and ``rounds_held`` (+24.2 to +28.8 ps),
+with an engine's lookup at +30.1 ps. The rebuilt database is 5.8 ps short of
+the 30 ps margin and meets hold, where R18 was 1.3 ps short and missed hold
+by 0.4 ps. The global route repeats on one machine at a fixed thread count
+but did not repeat across the two machines, so a run's figures stand for
+the machine that made them. Its detailed route was not started, because it
+needs about 49 GB (above) and this machine has 48 GB without swap.
+
 Not done
 --------
 
 * R18 has no routed database, so no extracted, ECO or sign-off figure.
-  Whether its route converges as R14's did is not known.
+  Whether its route converges as R14's did is not known. The rebuilt
+  database was not routed either.
+* The cause of the global route's difference between the two machines was
+  not found; the earlier machine's databases were lost with it.
 * The store pairs' outer pin edges face 19 um channels at the core edges;
   the global route ended without overflow, but the channels' own congestion
   was not read from the congestion map.

@@ -98,6 +98,12 @@ route left 59,913, then 10,391 violations after its first two iterations
 (R17b 69,482 and 13,349, R14 49,507 and 7,554) and was stopped at 90% of its
 third with 7,965, so that the session could land with no run going; R18 has
 no routed figure.
+Rebuilt from the same inputs on another machine (R18r), R18 placed and
+repaired its tree to the same figures, but its global route differed (eight
+extra overflow iterations against six), and after the second setup repair it
+read +24.2 ps, TNS 0 and hold 9.3 ps; the global route stage repeated byte
+for byte on that machine. R18r was not routed, because the machine had no
+swap.
 In two scratch first iterations on R17b's database, work units of 10 global
 routing cells held about a third less memory than the router's default 7 at
 the end of the first checkerboard group, with a sixth fewer violations;
@@ -269,7 +275,9 @@ checksums of its inputs in `build/rinca_ufd/inputs/`, and the database of the
 stage before it counts by date. Detailed routing and the ECO, whose route may
 take every wire again, run with `ROUTE_THREADS` (12), the other stages with
 `THREADS` (8). Every stage up to global routing
-repeats exactly at a fixed count; detailed routing did not (runs R4 and R5).
+repeats exactly at a fixed count on one machine; detailed routing did not
+(runs R4 and R5), and R18's global route did not repeat on another machine
+(R18r).
 Each detailed route takes up to 48 GB, so a 48 GB machine needs swap, and
 no two detailed routes may run at once. Every stage appends its elapsed time
 and peak memory to `build/rinca_ufd/stage_resources.txt`, and the detailed
