@@ -5,10 +5,12 @@ The slice ``rinca_ufd`` is a hard block of 351.54 x 177.12 um in ASAP7, with
 its core of 347.22 x 172.80 um set 2.16 um inside the outline. Signals reach
 it on M4 to M7 at its edges, and its supplies are its own M9 straps. It is
 timed at the top by its Liberty model at SS and FF, and its interfaces are
-closed against the port budgets below, which the block signs off on its side. The figures in this document are those of run
-R5, the last full run of the block, taken from its routed database, its
-sign-off report and the views that ``make views`` wrote from that database.
-They will change with the closing run.
+closed against the port budgets below, which the block signs off on its
+side. The figures in this document are those of run R5, the last full run
+of the block, taken from its routed database, its sign-off report and the
+views that ``make views`` wrote from that database. The pin spans are the
+exception: they come from the committed abstract of run R12. The figures
+will change with the closing run.
 
 Outline and pins
 ----------------
