@@ -721,6 +721,14 @@ on the lower half of the engines and on all of them, for the same stream from
 a core reset, which allows 10% below inverse scaling. The model chapter
 (section What binds) gives the phases that set both figures.
 
+The peel is held on its own as well. Over the seven steady slides of the
+``workload`` vectors at four engines, the peel and its commit cycle must take
+at most 7,563 cycles a slide on average. That is 2% above the 7,415 cycles of
+the model's phase estimate for the same slides, whose lane rates were fitted
+to the RTL and agree with its measured peel to within 1% (model chapter,
+section Model against the RTL). The testbench's workload run checks this mean
+from the upper half of ``SLIDE_CYCLES``.
+
 Floorplan
 ---------
 
@@ -863,6 +871,7 @@ feedthrough at the ports. Its runs:
 run                   content
 ===================== ================================================================
 ``test=workload``     saturated uncorrelated 3% stream, masks, ``FIGURE slide_cycles``,
+                      the phase figures with the peel bound of section Slide time,
                       ``hop_cycles`` and ``ft_cycles``, then the same stream on the
                       lower half of the engines, ``FIGURE half_engine_slide_cycles``
                       and ``half_engine_slide_ratio``

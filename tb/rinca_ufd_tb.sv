@@ -25,6 +25,10 @@ module rinca_ufd_tb;
   localparam int PAIR_PEEL_CYCLES = WINDOW + 8 * HOP_CYCLES + 40;
   localparam int PAIR_PEEL_BOUND = PAIR_PEEL_CYCLES + PAIR_PEEL_CYCLES / 100;
 
+  // the peel and commit of the workload's steady slides, by the model's phase estimate
+  localparam int WORKLOAD_PEEL_ESTIMATE = 7415;
+  localparam int WORKLOAD_PEEL_BOUND = WORKLOAD_PEEL_ESTIMATE + WORKLOAD_PEEL_ESTIMATE / 50;
+
   // a slide releases its rounds and offers its mask at nearly the same time, in either order
   localparam int RELEASE_SLACK = 64;
 
@@ -1191,6 +1195,12 @@ module rinca_ufd_tb;
     $display("FIGURE peel_cycles %0d", peel_cycles);
     if (idle != 0) begin
       $display("FIGURE idle_cycles %0d", idle);
+    end
+
+    if (peel_cycles <= WORKLOAD_PEEL_BOUND) begin
+      pass($sformatf("peel and commit in %0d cycles a slide, at most %0d", peel_cycles, WORKLOAD_PEEL_BOUND));
+    end else begin
+      fail($sformatf("peel and commit in %0d cycles a slide, more than %0d", peel_cycles, WORKLOAD_PEEL_BOUND));
     end
 
     difference = load_cycles + check_cycles + grow_cycles + peel_cycles + idle - slide_cycles;
