@@ -132,7 +132,8 @@ Records:
 * ``r6_graph_stage_trial.rst``: the peel lanes' decode and probe registers and
   the tap limit of the clock tree, tried to global route.
 * ``mutant_survivors.rst``: what each surviving mutant does, and the bench
-  checks that now catch the three that change the decoder's timing.
+  checks that now catch those that change the decoder's timing, the peel
+  lanes' credit count among them.
 * ``bench_engine_scaling.rst``: the workload stream on all engines and on
   half of them, at ENGINES = 4 and in a scratch build at ENGINES = 8.
 

@@ -226,3 +226,76 @@ Not checked
 * Gate-level simulation was not run with the new check.
 * A change that slows banks N and N - 4 alike is not seen by the comparison.
 * The bench's runs still take 66 s, over the 40 s that the sign-off notes.
+
+Visit queue credits of the peel lanes
+-------------------------------------
+
+A one-line change in ``ufd_peel_lane`` passed every run of the bench at
+commit a126ffd. It relabels the item ``3'b011`` of the credit count's case
+statement, an EREAD that retires without a VISIT in the cycle in which a
+queued VISIT issues, as ``3'b010``, which the item before it already takes.
+The count then stays unchanged in such a cycle where it should fall by two.
+The two credits stay taken until the lane's next start, so each such cycle
+leaves the lane two fewer EREADs and queued VISITs in flight.
+
+Every mask stays the same, and only the peel becomes slower. By the count's
+logic a lane would stop for good after four such cycles in one cluster, but with six credits taken it
+keeps at most two accesses in flight, and no cluster of the bench reached a
+fourth. A monitor added to a copy of the lane (not committed) counted up to
+31 such cycles in one cluster of the unmutated ``workload`` run and at most
+three in any cluster of any run with the change. No check of the bench bound
+the peel of a stream with many clusters. The ``pair`` peel has one access in
+flight at a time, so its queue never holds a VISIT, and the engine checks
+compare engines that share the same lanes.
+
+The figures that the change moved, from every run of the bench on copies of
+the RTL with and without it, built outside the repository with the bench's
+Verilator options (no other figure moved):
+
+==================================== ========== ==========
+figure                               unmutated  mutant
+==================================== ========== ==========
+``slide_cycles``                     20,809     26,401
+``peel_cycles``                      7,447      13,053
+``half_engine_slide_cycles``         26,438     31,481
+``pheno_slide_cycles``               5,479      5,596
+``slide_cycles_engines1``            9,069      9,244
+``slide_cycles_engines2``            6,987      7,142
+``slide_cycles_engines4``            6,400      6,572
+``alone_slide_cycles``               5,378      5,377
+``alone_workload_slide_cycles``      44,074     60,523
+==================================== ========== ==========
+
+The new check rests on the model's phase estimate, whose lane rates were
+fitted to the RTL. ``python3 model/phase_estimate.py --case
+tests/cases/workload.syn`` gives 7,415 cycles for the peel and commit of the
+seven steady slides of the ``workload`` vectors, and the RTL measures 7,447.
+The *RINCA-UFD slice specification* (section Slide time) now holds that mean
+to at most 2% above the estimate, 7,563 cycles, and ``test=workload`` checks
+it. On the copy with the change the run ends with these lines::
+
+    FAIL  peel and commit in 13053 cycles a slide, more than 7563 (cycle 234495)
+    47 items checked, 1 failed
+    BENCH FAIL
+
+Results with the new check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sources of commit 823c5a0, which adds the check,
+``signoff run signoff/rinca_ufd.toml --only lock,design,bench -j 4`` passed
+with 16 of 16 bench items, the runs taking 129 s in all, and
+``test=workload`` printed ``ok    peel and commit in 7447 cycles a slide, at
+most 7563``. ``signoff run signoff/rinca_ufd.toml --only coverage -j 4``
+passed 9 of 9 items. ``signoff run signoff/rinca_ufd.toml --only mutants
+-j 8`` passed in 616 s with 27 of 30 in the full draw and 20 of 20 in the
+control draw. Its survivors, 4, 9 and 10, are the three changes shown
+equivalent above.
+
+Not checked
+~~~~~~~~~~~
+
+* The sign-off's mutant check draws its own mutants, and this change is not
+  among them. It was shown only on the copy of the RTL.
+* A slower peel by less than 2% of the workload's peel is not seen, and
+  neither is a change that slows only a peel that the ``workload`` vectors
+  do not exercise.

@@ -120,11 +120,12 @@ The flow still routes with the router's own iterations.
 | scan shift at 100 MHz | no miss | setup 546 ps and hold 4.5 ps of slack | sign-off, run R5 |
 | slide cycles, uncorrelated events at 3% | at most 15,300 | 23,718 (open); 20,796 at commit b1cd528 (bitmap frontier) | bench `test=workload`, run R5; sign-off bench at b1cd528 |
 | slide time against the engine count, the same stream | about inversely: at least 1.8 times as long on half the engines | 1.271 (open): 26,438 cycles on two engines, 20,809 on four; 1.091 at ENGINES = 8 (20,812 on four, 19,081 on eight) | sign-off bench `test=workload` at commit a3c9e5b; scratch build of the same bench at ENGINES = 8 |
+| peel and commit of the workload's steady slides, four engines | at most 7,563 cycles, 2% above the model's phase estimate | 7,447 | sign-off bench `test=workload` at commit 823c5a0 |
 | find hop, uncontended, every vertex bank | at most 5 cycles | 5 in the bench; stage 4 to 5 misses 1.111 ns by 4.5 ps in routed timing (open; met by 2.9 ps in R4), the others keep 13 ps or more | bench, and target check on run R5 |
 | feedthrough, west port to east port | at most 3 cycles | 2 in the bench; both stations and the wire between them meet 1.111 ns (477, 578 and 470 ps of slack) | bench, and target check on run R5 |
 | flip masks against the reference model | equal | equal on all 12 bench runs, on the RTL and on both netlists | sign-off bench and gatesim, run R5 |
 | coverage | 90% of lines and branches | 99.80% and 99.48% (99.815% and 99.37% at a0a6287) | sign-off, run R5 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (27 of 30 and 20 of 20 at commit ff6a6f6, the three survivors those shown equivalent at a0a6287) | sign-off, run R5; sign-off mutants at ff6a6f6 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (27 of 30 and 20 of 20 at commits ff6a6f6 and 823c5a0, the three survivors those shown equivalent at a0a6287) | sign-off, run R5; sign-off mutants at ff6a6f6 and 823c5a0 |
 | equivalence, crossings, structure | pass | pass | sign-off, run R5 |
 | planned size | about 52,000 cells in the statement of work; about 105,000 in the plan, corrected after trial synthesis (below) | 104,669 synthesized cells, 122,365 placed (taps, fill aside) | sign-off, run R5 |
 | utilization at the floorplan | 48% | 48.01%, core 347.22 x 172.80 um, die 351.54 x 177.12 um | target check, run R5 |
