@@ -291,6 +291,14 @@ passed 9 of 9 items. ``signoff run signoff/rinca_ufd.toml --only mutants
 control draw. Its survivors, 4, 9 and 10, are the three changes shown
 equivalent above.
 
+``make synth`` wrote R16's netlist again (md5 9732dddc), and ``signoff run
+signoff/rinca_ufd.toml --only gatesim -j 4`` passed all twelve runs on it
+from the three random starts and from all ones, each ``test=workload`` run
+at 7,447 cycles of peel and commit. The check's item for the final netlist
+failed with ``there is no file build/rinca_ufd/final.odb``, because no routed
+database exists, so the check as a whole failed and the bound is not yet
+checked on a final netlist.
+
 Not checked
 ~~~~~~~~~~~
 
