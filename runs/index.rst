@@ -215,3 +215,8 @@ minutes 13 seconds: design, bench (16 of 16, 56 s), coverage and mutants
 (438 s, the three known survivors) passed, the early run and the floorplan
 check passed, and placement read setup +1.6 ps and hold 8.4 ps with ideal
 clocks at 8 threads, R18's figures.
+A rehearsal of commit 11fc018 (the workload peel bound), on a machine without
+the locked limits beside the clone, finished with exit 0 in 2,352 s: design,
+bench (16 of 16, 100 s), coverage and mutants (658 s, the three known
+survivors) passed, the early run and the floorplan check passed, and
+placement read setup +1.6 ps and hold 8.4 ps with ideal clocks at 8 threads.
